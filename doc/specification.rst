@@ -1,0 +1,401 @@
+Kromeriz-PNC specification
+==========================
+
+Kromeriz-PNC removes the common phase error and the first-order
+inter-carrier interference that local-oscillator phase noise puts on one
+400 MHz FR2 carrier. It stores each OFDM symbol of both MIMO layers, fits
+three complex phase-noise taps to the PTRS chunk tones, and sweeps the stored
+symbol through a three-tap circular deconvolution towards the demapper. The
+block is one flat hard macro, ``kromeriz_pnc``, closed at 1.125 GHz on ASAP7.
+The modem places two copies, one per carrier.
+
+The ports, registers and the outcome of every collision are given in the
+interface manual. This document gives the processing, the arithmetic, the
+units, the clocking, the floorplan and the budgets.
+
+Processing of one symbol
+------------------------
+
+A symbol has 3,168 subcarriers per layer. Subcarrier k of layer l is written
+to bank ``k mod 2`` of slot s at address ``k div 2``.
+
+#. Ingress. Each layer streams in at one subcarrier per cycle into the slot
+   that is filling. The slot is full when both layers have delivered 3,168
+   subcarriers of the same symbol.
+#. Gram accumulation. The Gram accumulator reads the four tones of every
+   configured chunk of both layers from the full slot, and the matching words
+   from the estimate half bound to the slot. Over the interior tones (chunk
+   tones 1 and 2) of both layers it accumulates the 3x3 Hermitian Gram matrix
+   G and the right-hand side b.
+#. Solve. The solver adds the diagonal loading, solves (G + λI) j = b by an
+   LDL\ :sup:`H` decomposition with one complex multiplier and one reciprocal
+   unit, and writes the three taps into the slot's tap registers.
+#. Sweep. The lanes read the slot back and compute each output subcarrier
+   from three stored neighbours and the conjugate, index-reversed taps.
+
+Two slots alternate, so the ingress of symbol n+1 overlaps the Gram
+accumulation, solve and sweep of symbol n. A slot passes through EMPTY,
+FILLING, FULL, SOLVED and SWEEPING. Each bank has one port, and the slot state
+decides which unit drives it. A slot leaves SWEEPING only after the capture
+register has taken its last read.
+
+The symbol period is 10,012 core cycles (8.9 us). A slot is needed again
+two symbol periods after it starts filling, 20,024 cycles. The taps of a
+symbol are ready at most 2,048 cycles after its last subcarrier was written.
+
+Arithmetic
+----------
+
+The reference model (``model/pnc_model.py``) is bit-exact with the RTL and
+fixes every word length. This section states the same rules.
+
+Notation
+~~~~~~~~
+
+``rnd(x, s)`` divides the integer x by 2\ :sup:`s` and rounds half away from
+zero: ``sign(x) * floor((|x| + 2^(s-1)) / 2^s)``. ``sat(x, w)`` clamps x to
+the w-bit two's-complement range. ``conj`` negates the imaginary part.
+Complex products are formed exactly, as ``re = ar*br - ai*bi`` and
+``im = ar*bi + ai*br``, before any rounding.
+
+Words
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - subcarrier y
+     - 12 + 12
+     - integer
+   * - channel estimate h
+     - 16 + 16
+     - 2 fractional bits, units of the subcarrier LSB
+   * - pilot value p
+     - 16 + 16
+     - 14 fractional bits
+   * - hp = h·p
+     - 16 + 16
+     - 2 fractional bits: ``sat(rnd(h*p, 14), 16)`` per component
+   * - Gram entries and right-hand side
+     - 40 + 40
+     - exact sums; G has 4 and b 2 fractional bits
+   * - loading λ
+     - 24, unsigned
+     - added to each diagonal entry of G as ``LOADING * 16``
+   * - solver words
+     - 32 + 32
+     - 24 fractional bits
+   * - reciprocals
+     - 32, unsigned
+     - 18 fractional bits
+   * - taps
+     - 16 + 16
+     - 14 fractional bits
+   * - output subcarrier
+     - 12 + 12
+     - integer, ``sat(rnd(sum, 14), 12)``
+
+Gram accumulation
+~~~~~~~~~~~~~~~~~
+
+For a chunk that starts at tone s, ``hp(t)`` is formed for its tones t = 0 to
+3 from the estimate words of that layer and chunk. For each interior tone
+t = 1 and 2 the regressor is ``a = [hp(t+1), hp(t), hp(t-1)]`` and the
+sample is ``y = y(s+t)`` of the same layer. The accumulator adds
+
+* ``G[i][j] += conj(a[i]) * a[j]`` for the diagonal (real part) and for
+  (i, j) = (2, 1), (3, 1), (3, 2), indices from 1;
+* ``b[i] += conj(a[i]) * y``.
+
+Each term is at most 2\ :sup:`31` in magnitude, so 64 terms fit in 40 bits
+and no accumulator can overflow. Layer 0 chunks are accumulated before layer
+1, each in chunk order. A chunk c of layer l counts if c is below the layer's
+chunk count (at most 16) and its start is at most 3,164.
+
+Solver
+~~~~~~
+
+When no chunk counted, or the slot has no estimate half, the solver writes
+identity taps, j(0) = 1 (16384) and j(-1) = j(1) = 0, and sets
+``SINGULAR`` (no chunk) or ``NO_ESTIMATE`` (no half). Otherwise:
+
+#. Load. ``A = G``, with ``LOADING * 16`` added to each diagonal entry (41
+   bits).
+#. Normalize. e is the position of the leading one of the largest diagonal
+   entry m. With ``s = e - 22``, every entry of A and b is shifted right by s
+   with ``rnd`` when s > 0, or left by -s when s < 0, and saturated to 32
+   bits. The largest diagonal entry then lies between 2\ :sup:`22` and
+   2\ :sup:`23`, both included, since rounding can carry it up to
+   2\ :sup:`23`. If m is zero, the solve is singular.
+#. Factor, with ``mul(x, y) = sat(rnd(x*y, 24), 32)``, ``mulc(x, y) =
+   mul(conj(x), y)``, ``sub(x, y) = sat(x - y, 32)``, ``recip(d) =
+   min(floor((2^43 + d) / (2d)), 2^31 - 1)`` and ``mulr(x, r) =
+   sat(rnd(x*r, 18), 32)`` for a complex x and a real r:
+
+   .. code-block:: text
+
+      d1  = re(A11)                       ; singular if d1 < 4096
+      r1  = recip(d1)
+      l21 = mulr(A21, r1)
+      l31 = mulr(A31, r1)
+      d2  = sub(re(A22), re(mulc(l21, A21)))      ; singular if d2 < 4096
+      r2  = recip(d2)
+      n32 = sub(A32, mulc(A21, l31))
+      l32 = mulr(n32, r2)
+      d3  = sub(sub(re(A33), re(mulc(l31, A31))), re(mulc(l32, n32)))
+                                          ; singular if d3 < 4096
+      r3  = recip(d3)
+
+#. Substitute:
+
+   .. code-block:: text
+
+      z1 = b1
+      z2 = sub(b2, mul(l21, z1))
+      z3 = sub(sub(b3, mul(l31, z1)), mul(l32, z2))
+      w1 = mulr(z1, r1)     w2 = mulr(z2, r2)     w3 = mulr(z3, r3)
+      x3 = w3
+      x2 = sub(w2, mulc(l32, x3))
+      x1 = sub(sub(w1, mulc(l21, x2)), mulc(l31, x3))
+
+#. Taps. ``j(-1) = x1``, ``j(0) = x2``, ``j(1) = x3``, each component
+   ``sat(rnd(x, 8), 16)``.
+
+A pivot below 4096, which is 2\ :sup:`-10` of the largest normalized
+diagonal entry, gives identity taps and sets ``SINGULAR``. The index i = 1
+belongs to j(-1), the tap on hp(k+1).
+
+Sweep
+~~~~~
+
+For each subcarrier k of a layer, with indices modulo 3,168:
+
+.. code-block:: text
+
+   sum    = conj(j(1))*y(k+1) + conj(j(0))*y(k) + conj(j(-1))*y(k-1)
+   out(k) = sat(rnd(sum, 14), 12)            ; per component
+
+The sum is exact (31 bits). A component that saturates sets ``SATURATION``.
+
+Units
+-----
+
+Every unit is one module in one file under ``rtl/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Module
+     - Domain
+     - Function
+   * - ``kromeriz_pnc``
+     - both
+     - top, wiring only
+   * - ``pnc_ingress``
+     - clk
+     - one instance per layer, symbol framing, symbol number and bank writes
+   * - ``pnc_slot_ctrl``
+     - clk
+     - slot states, layer alignment, bank port ownership, order of Gram and
+       sweep
+   * - ``pnc_est_load``
+     - clk
+     - estimate load, half bookkeeping and binding, configuration of each half
+   * - ``pnc_gram``
+     - clk
+     - regressor products, 40-bit Gram matrix and right-hand side
+   * - ``pnc_solver``
+     - clk
+     - loading, normalization, LDL\ :sup:`H`, substitution, taps of a slot
+   * - ``pnc_sweep_ctrl``
+     - clk
+     - read sequence, circular neighbours, framing of output beats
+   * - ``pnc_sweep_lane``
+     - clk
+     - one lane, window, three complex products, rounding and saturation
+   * - ``pnc_output``
+     - clk
+     - registered ready, freeze enable, output registers, symbol count
+   * - ``pnc_ahb_regs``
+     - hclk
+     - AHB-Lite slave and register file
+   * - ``pnc_config_cdc``, ``pnc_status_cdc``
+     - both
+     - request and acknowledge crossings of held registers
+   * - ``pnc_sync``, ``pnc_reset_sync``, ``pnc_clock_gate``,
+       ``pnc_sram_2048x39``, ``pnc_sram_256x64``
+     - 
+     - wrappers of synchronizers, clock gates and macros
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Holds
+   * - ``u_buf_l{0,1}_s{0,1}_{even,odd}``
+     - fakeram7_2048x39
+     - 20.33 x 166.6
+     - 1,584 subcarriers of one layer, slot and bank, {im, re} in bits 23:0
+   * - ``u_est``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - estimate words of 128 chunk tones for each of two halves
+
+Each macro sits behind a wrapper that registers the request (``ce_in``,
+``we_in``, ``addr_in``, ``wd_in``) beside the macro and captures ``rd_out`` in
+the next cycle. A request in cycle t returns its word in cycle t+3. Bits 38:24
+of a buffer word are written as zero and never read. The estimate address is
+{half, layer, chunk, tone}.
+
+A buffer wrapper has a hold input that keeps its request and capture registers
+through one clock gate. The macro then reads the held address again with
+``ce_in`` high, so its output keeps the same word. The design never relies on
+a macro holding ``rd_out`` while ``ce_in`` is low, which the kit's model does
+not do. The project's simulation models of both macros write a word exactly
+and give a changing value on a disabled read.
+
+Sweep pipeline and freeze
+-------------------------
+
+``dm_ready`` is registered at the port (``ready_q``). The sweep advances in a
+cycle when ``ready_q`` is high or ``dm_valid`` is low, so an empty pipeline
+fills while a demapper waits for valid data. Otherwise every sweep register
+and the request and capture registers of the active banks are frozen in that
+cycle. The pipeline keeps no skid storage. Sweep registers are frozen through
+clock gates, and every clock gate is forced open while its domain is in
+reset, so the synchronous resets take effect. The path from ``ready_q`` to the
+far banks' hold carries no timing exception.
+
+At most ten cycles pass from the edge that loads a bank's request register
+with the address of y(k+1) to the edge that loads ``dm_data`` with out(k).
+
+Each slot has its own tap registers, so the solver can finish symbol n+1
+while symbol n is swept. Each lane keeps a copy of the taps of both slots
+beside its multipliers, and a slot tag that travels with the data selects
+them, so back-to-back sweeps switch taps exactly at the first sample of the
+next slot. A tap register changes only between sweeps, but it is timed as a
+single-cycle path.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Setup / hold uncertainty
+   * - ``clk`` (core)
+     - ``clk``
+     - 0.889 ns
+     - 27 / 8 ps
+   * - ``hclk`` (fabric, asynchronous to ``clk``)
+     - ``hclk``
+     - 2.5 ns
+     - 75 / 8 ps
+
+The SDC clock names equal the port names. ``rst_n`` passes as data through
+two ``clk`` flops without an asynchronous clear, so both its assertion and its
+release are synchronous, and the synchronizer's output gates ``fft0_ready``,
+``fft1_ready``, ``est_ready`` and ``dm_valid``. The core needs a running clock
+to enter reset. ``hresetn`` is released on an ``hclk`` edge by the AHB-Lite
+fabric, so it is timed as an AHB input and used directly as a synchronous
+reset. No flop has an asynchronous reset, since ASAP7 scan flops have no
+reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both 10 ns
+
+In ``test_mode`` the core reset synchronizer is bypassed, so the tester drives
+both resets. The timing corners are the kit's SS (0.63 V, 100 C), TT and FF,
+with 5% OCV on cells and nets and 10% on the macros, whose views are typical
+only.
+
+Configuration crosses from ``hclk`` to ``clk`` as held registers qualified by
+a synchronized request and acknowledge. The holding registers are loaded only
+when a transfer starts and have no reset, so a reset of either side during a
+transfer leaves them stable and the core copies a consistent set. Status
+crosses back the same way, as a snapshot of the events since the previous
+one.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF, which stands
+for a neighbour's input pin at the macro edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget
+   * - ``fftN_valid``, ``fftN_first``, ``fftN_symbol``, ``fftN_re``,
+       ``fftN_im``
+     - func
+     - input 360 ps on ``clk``
+   * - ``fftN_ready``, ``est_ready``
+     - func
+     - output 400 ps on ``clk``
+   * - ``est_valid``, ``est_last``, ``est_data``
+     - func
+     - input 445 ps on ``clk``
+   * - ``dm_ready``
+     - func
+     - input 480 ps on ``clk``
+   * - ``dm_valid``, ``dm_first``, ``dm_last``, ``dm_data``
+     - func
+     - output 400 ps on ``clk``
+   * - AHB-Lite inputs and ``hresetn``
+     - func
+     - input 1.25 ns on ``hclk``
+   * - AHB-Lite outputs
+     - func
+     - output 1.25 ns on ``hclk``
+   * - ``scan_in``, ``scan_en``
+     - shift
+     - input 2.0 ns on ``clk``
+   * - ``scan_out``
+     - shift
+     - output 2.0 ns on ``clk``
+   * - ``rst_n``
+     - both
+     - asynchronous, bounded by a maximum delay of one core period
+
+The ready outputs get the demapper's output budget, because the FFT and the
+estimator register them in the same way. The scan budgets leave most of the
+10 ns shift period to the tester. ``test_mode`` is static in each mode.
+
+With 889 ps, 27 ps of uncertainty and the input budgets above, the FFT inputs
+leave 502 ps to their first register, the estimate inputs 417 ps and
+``dm_ready`` 382 ps to ``ready_q``, which is placed at the pin. An output
+leaves 462 ps from the clock pin of its register to the port.
+
+The freeze path starts at ``ready_q`` and ends at the clock gates of the
+lanes and at the enables of the far banks' request registers, about 250 um
+away at the north edge. It has about 780 ps after clock-to-output and the
+gate's setup.
