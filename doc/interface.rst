@@ -347,7 +347,15 @@ Writing them changes nothing in the core until ``CTRL.COMMIT`` is written.
 The commit copies the registers into holding registers and passes them to the
 core. While ``CTRL.COMMIT`` reads 1 a further commit is ignored. A core reset
 makes the core fetch the configuration again, and the core accepts no
-subcarrier and no estimate word until it has one.
+subcarrier and no estimate word until it has one. The fabric answers a fetch
+by sending the holding registers again, unchanged, so the core gets the last
+committed configuration. After a fabric reset there is nothing to resend
+until the next commit.
+
+``CTRL.COMMIT`` also reads 1 while a fetch is answered, for the whole of a
+core reset once a commit has been made, and for a few cycles after
+``hresetn`` rises while a transfer started before the reset completes.
+Software polls it before each commit.
 
 The core keeps the latest committed configuration until the next complete
 estimate load, and then binds it to that load's half. A slot uses the

@@ -277,6 +277,58 @@ far banks' hold carries no timing exception.
 
 At most ten cycles pass from the edge that loads a bank's request register
 with the address of y(k+1) to the edge that loads ``dm_data`` with out(k).
+The pipeline has these registers, one cycle each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Unit
+   * - 1
+     - request register beside the macro
+     - ``pnc_sram_2048x39``
+   * - 2
+     - macro read
+     - macro
+   * - 3
+     - capture register beside the macro
+     - ``pnc_sram_2048x39``
+   * - 4
+     - transport register, slot, layer and bank select
+     - ``pnc_sweep_lane``
+   * - 5
+     - window of three samples and the taps picked by the slot tag
+     - ``pnc_sweep_lane``
+   * - 6
+     - partial products of tap and 4-bit slices of the sample
+     - ``pnc_sweep_lane``
+   * - 7
+     - 28-bit products
+     - ``pnc_sweep_lane``
+   * - 8
+     - conjugate complex products
+     - ``pnc_sweep_lane``
+   * - 9
+     - exact sum of three
+     - ``pnc_sweep_lane``
+   * - 10
+     - rounding and saturation
+     - ``pnc_sweep_lane``
+   * - 11
+     - ``dm_data``
+     - ``pnc_output``
+
+A lane reads its layer's even and odd banks on alternate cycles, and both
+banks together at the first subcarrier, which fetches y(0) and y(3167). It
+keeps y(0) in a register for out(3167), so it delivers one subcarrier every
+cycle with no bubble. The last output of a symbol leaves on the first step of
+the next symbol, or on a single tail step when none follows.
+
+A slot is released on the edge that moves its last read from the capture
+register into the lane. Until then a held read is kept by the macro reading
+the held address again, and a write from the next symbol's ingress would
+replace it.
 
 Each slot has its own tap registers, so the solver can finish symbol n+1
 while symbol n is swept. Each lane keeps a copy of the taps of both slots
