@@ -21,26 +21,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "kromeriz_pnc_tb",
-    "files": ["tb/kromeriz_pnc_tb.sv"],
+    "files": [
+      "tb/kromeriz_pnc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers",
+      "+test=estimates",
+      "+test=identity",
+      "+test=saturation",
+      "+test=late_ready",
+      "+test=slot_release",
+      "+test=realign",
+      "+test=stress +seed=2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/pnc_model.py",
-  "macros": ["fakeram7_2048x39", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/kromeriz_pnc.sdc"]},
-  "goal": {"figure": "sweep_lane_cycles", "claimed": 6336},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/kromeriz_pnc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sweep_lane_cycles",
+    "claimed": 6336
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
