@@ -1,0 +1,46 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+THREADS ?= 8
+CONFIG := signoff/kromeriz_pnc.toml
+
+.PHONY: all model cases bench mutants coverage xprop early check-floorplan ci signoff lock
+
+all: place
+
+# reference model
+model:
+	$(PYTHON) -m pytest -q model/tests
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# function
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) -j $(THREADS) --only coverage --out build/signoff/coverage
+
+xprop:
+	bash tests/xprop/run.sh
+
+# flow stages, build/flow
+include flow/flow.mk
+
+early: place
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py
+
+ci:
+	bash .ci/run
+
+signoff:
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/kromeriz_pnc

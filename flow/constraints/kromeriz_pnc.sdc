@@ -1,0 +1,131 @@
+# Units are ps and fF. SIGNOFF_MODE selects func or shift. Without it the
+# flow's own mode applies: func clocks with scan_en and test_mode left free,
+# so that both capture and shift paths are optimized.
+if {![info exists SIGNOFF_MODE]} {
+    set SIGNOFF_MODE flow
+}
+if {$SIGNOFF_MODE ni {flow func shift}} {
+    error "unknown SIGNOFF_MODE $SIGNOFF_MODE"
+}
+
+# clocks
+if {$SIGNOFF_MODE eq "shift"} {
+    create_clock -name clk -period 10000 [get_ports clk]
+    create_clock -name hclk -period 10000 [get_ports hclk]
+    set_clock_uncertainty -setup 27 [get_clocks {clk hclk}]
+    set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
+} else {
+    create_clock -name clk -period 889 [get_ports clk]
+    create_clock -name hclk -period 2500 [get_ports hclk]
+    set_clock_uncertainty -setup 27 [get_clocks clk]
+    set_clock_uncertainty -hold 8 [get_clocks clk]
+    set_clock_uncertainty -setup 75 [get_clocks hclk]
+    set_clock_uncertainty -hold 8 [get_clocks hclk]
+}
+
+# test control
+if {$SIGNOFF_MODE eq "func"} {
+    # functional mode: scan shift off, clock gates and chains follow the logic
+    set_case_analysis 0 [get_ports scan_en]
+    # test_mode is tied low in the application
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$SIGNOFF_MODE eq "shift"} {
+    # shift mode: every scan flop takes SI and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+    # test_mode is held high by the tester for the whole test
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set fabric [at_mean_arrival hclk]
+
+# fft ingress
+set fft_inputs [get_ports {fft0_valid fft0_first fft0_symbol[*] fft0_re[*] fft0_im[*]
+                           fft1_valid fft1_first fft1_symbol[*] fft1_re[*] fft1_im[*]}]
+set_input_delay {*}$core -max 360 $fft_inputs
+set_input_delay {*}$core -min 0 $fft_inputs
+set_output_delay {*}$core -max 400 [get_ports {fft0_ready fft1_ready}]
+set_output_delay {*}$core -min 0 [get_ports {fft0_ready fft1_ready}]
+
+# estimate load
+set est_inputs [get_ports {est_valid est_last est_data[*]}]
+set_input_delay {*}$core -max 445 $est_inputs
+set_input_delay {*}$core -min 0 $est_inputs
+set_output_delay {*}$core -max 400 [get_ports est_ready]
+set_output_delay {*}$core -min 0 [get_ports est_ready]
+
+# demapper
+set dm_outputs [get_ports {dm_valid dm_first dm_last dm_data[*]}]
+set_input_delay {*}$core -max 480 [get_ports dm_ready]
+set_input_delay {*}$core -min 0 [get_ports dm_ready]
+set_output_delay {*}$core -max 400 $dm_outputs
+set_output_delay {*}$core -min 0 $dm_outputs
+
+# ahb-lite slave
+set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}]
+set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+set_input_delay {*}$fabric -max 1250 $ahb_inputs
+set_input_delay {*}$fabric -min 0 $ahb_inputs
+set_output_delay {*}$fabric -max 1250 $ahb_outputs
+set_output_delay {*}$fabric -min 0 $ahb_outputs
+
+# scan
+# Chains 0 to 6 hold the core flops and chain 7 the fabric flops, as the
+# stitching orders them, so each chain's ports are timed on its own clock.
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core -max 2000 $core_scan
+set_input_delay {*}$core -min 0 $core_scan
+set_output_delay {*}$core -max 2000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+if {$SIGNOFF_MODE ne "func"} {
+    set_input_delay {*}$core -max 2000 [get_ports {scan_en test_mode}]
+    set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
+}
+if {$SIGNOFF_MODE eq "flow"} {
+    # Scan ports only change at the 10 ns shift clock, so the flow gives
+    # their paths eleven core cycles and keeps the hold check at the
+    # launch edge.
+    set_multicycle_path -setup 11 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -hold 10 -from [get_ports {scan_in[*]}]
+    set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
+    # scan_en and test_mode reach both clock domains. They are held still
+    # around capture and change only at the shift clock, so their paths are
+    # bounded to the shift period less the port budget instead of meeting
+    # the core period or the crossing bound.
+    set_max_delay -ignore_clock_latency 8000 -from [get_ports {scan_en test_mode}]
+}
+
+# core reset
+# rst_n is asynchronous and enters through the two-flop synchronizer (or its
+# test bypass). The input delay only gives the timer a start point. The delay
+# is held to one core cycle so that every flop sees the release in the same
+# cycle, and the hold check is dropped.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# clock domain crossings
+# clk and hclk are asynchronous. Every crossing ends on a synchronizer or is
+# qualified by one, so its delay is bounded to one core cycle instead of
+# being cut, and its hold check is dropped.
+set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

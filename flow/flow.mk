@@ -1,0 +1,96 @@
+FLOW_SOURCE  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT    := $(abspath $(FLOW_SOURCE)/..)
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(FLOW_ROOT)/build/flow
+FLOW_RTL     ?= $(FLOW_ROOT)/rtl
+FLOW_THREADS := 8
+
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/kromeriz_pnc/base
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/kromeriz_pnc/base
+FLOW_REPORTS  = $(FLOW_WORK)/reports
+FLOW_SCRIPTS  = $(FLOW_SOURCE)/scripts
+FLOW_RTL_FILES = $(filter-out %/pnc_clock_gate.sv,$(sort $(wildcard $(FLOW_RTL)/*.sv)))
+
+# ORFS runs one step at a time on a fixed thread count, whatever make's -j
+FLOW_ORFS = OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_WORK) RTL_DIR=$(FLOW_RTL) \
+	NUM_CORES=$(FLOW_THREADS)
+FLOW_STAGE = python3 $(FLOW_ROOT)/scripts/flow_stage.py --work $(FLOW_WORK) \
+	--config $(FLOW_SOURCE)/config.mk --setting "$(FLOW_RTL) $(FLOW_HOME)"
+
+.PHONY: synth floorplan place cts route final flow-ci flow-checks flow-units flow-report
+
+synth:
+	$(FLOW_STAGE) yosys \
+		--inputs $(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v \
+		--outputs $(FLOW_RESULTS)/1_2_yosys.v \
+		--run "rm -f $(FLOW_RESULTS)/clock_period.txt && $(FLOW_ORFS) $(FLOW_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys"
+	$(FLOW_STAGE) synth --after yosys \
+		--inputs $(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc \
+		--outputs $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc \
+		--run "cp $(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc $(FLOW_RESULTS)/1_2_yosys.sdc && $(FLOW_ORFS) do-1_synth"
+
+floorplan: synth
+	$(FLOW_STAGE) floorplan --after synth \
+		--inputs $(FLOW_SOURCE)/pdn.tcl $(FLOW_SOURCE)/pin_order.cfg \
+			$(addprefix $(FLOW_SCRIPTS)/,floorplan_size.tcl floorplan_post.tcl scan_util.tcl macro_place.tcl tapcell_post.tcl) \
+		--outputs $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc \
+		--run "$(FLOW_ORFS) do-floorplan"
+
+place: floorplan
+	$(FLOW_STAGE) place --after floorplan \
+		--inputs $(FLOW_SCRIPTS)/scan_stitch.tcl \
+		--outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
+		--run "$(FLOW_ORFS) do-place"
+
+cts: place
+	$(FLOW_STAGE) cts --after place \
+		--inputs $(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/cts_post.tcl \
+			$(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc \
+		--outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
+		--run "$(FLOW_ORFS) do-cts"
+
+route: cts
+	$(FLOW_STAGE) route --after cts \
+		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
+		--run "$(FLOW_ORFS) do-route"
+
+final: route
+	$(FLOW_STAGE) final --after route \
+		--inputs $(FLOW_SCRIPTS)/final_pre.tcl \
+		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
+		--run "$(FLOW_ORFS) do-finish do-gds"
+
+# checks on the placed design: every mode's constraints against the netlist,
+# legal macros and a connected grid, then the floorplan and scan targets
+define FLOW_CHECKS
+	@mkdir -p $(FLOW_REPORTS)
+	for mode in flow func shift; do \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks_$$mode \
+			PNC_MODE=$$mode PNC_ODB=$(FLOW_RESULTS)/3_place.odb || exit 1; \
+		python3 $(FLOW_ROOT)/scripts/check_sta_log.py $(FLOW_LOGS)/placed_checks_$$mode.log || exit 1; \
+	done
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb \
+		> $(FLOW_REPORTS)/check_floorplan.txt; status=$$?; cat $(FLOW_REPORTS)/check_floorplan.txt; exit $$status
+endef
+
+flow-checks:
+	$(FLOW_CHECKS)
+
+flow-ci: place
+	$(FLOW_CHECKS)
+
+# cells and area per unit, from a hierarchical mapping of the RTL
+flow-units:
+	@mkdir -p $(FLOW_REPORTS)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 UNIT_REPORT=$(FLOW_REPORTS)/unit_stat.txt \
+	UNIT_FILES="$(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v" \
+		yosys -q -c $(FLOW_SCRIPTS)/unit_stat.tcl
+
+# placement figures, worst paths and picture
+flow-report:
+	@mkdir -p $(FLOW_REPORTS)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl RUN_LOG_NAME_STEM=place_report \
+		PNC_ODB=$(FLOW_RESULTS)/3_place.odb PNC_REPORT=$(FLOW_REPORTS)/place.txt
+	QT_QPA_PLATFORM=offscreen PNC_ODB=$(FLOW_RESULTS)/3_place.odb PNC_PICTURE=$(FLOW_REPORTS)/place.png \
+		openroad -gui -no_init -no_splash -exit $(FLOW_SCRIPTS)/place_picture.tcl
