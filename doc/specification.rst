@@ -451,3 +451,40 @@ The freeze path starts at ``ready_q`` and ends at the clock gates of the
 lanes and at the enables of the far banks' request registers, about 250 um
 away at the north edge. It has about 780 ps after clock-to-output and the
 gate's setup.
+
+Size and lanes
+--------------
+
+``LANES`` sets the number of sweep lanes, 1 or 2, and moves the size most.
+The first full synthesis of each (ORFS, SS Liberty, the flow's settings)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Sequential cells
+     - Standard-cell area (um2)
+     - Area with macros (um2)
+     - Sweep cycles a symbol
+   * - 2
+     - 84,172
+     - 11,188
+     - 10,551
+     - 38,349
+     - 3,168
+   * - 1
+     - 64,653
+     - 9,437
+     - 8,124
+     - 35,922
+     - 6,336
+
+A lane costs about 19,500 cells, so one lane comes nearest the planned size
+of about 50,000 placed cells, and ``LANES`` is 1. Both settings meet the
+throughput goal of at most 6,336 sweep cycles times lanes, and with one lane
+a slot is still empty again in time. It fills in 3,168 cycles, its taps are
+ready about 1,200 cycles later, and a sweep with the demapper ready on 75% of
+cycles takes 8,448 cycles, about 12,800 in all against the 20,024 cycles after
+which the slot is needed again.

@@ -1,5 +1,5 @@
 module kromeriz_pnc #(
-    parameter int LANES = 2
+    parameter int LANES = 1
 ) (
     // clocks, resets, test
     input  logic                clk,

@@ -3,7 +3,7 @@
 module kromeriz_pnc_tb;
 
   // must equal the default LANES of kromeriz_pnc, which the bench cannot override
-  parameter int LANES = 2;
+  parameter int LANES = 1;
 
   localparam int SC = 3168;
   localparam int BEATS = SC * 2 / LANES;
@@ -1025,7 +1025,8 @@ module kromeriz_pnc_tb;
     end
 
     // a load in progress, the third symbol filling and the second mid-sweep with ready withheld
-    while (!(syms_out == 1 && beat >= BEATS / 2)) @(negedge clk);
+    // one lane sweeps for twice as long, so the third symbol fills early in the second sweep
+    while (!(syms_out == 1 && beat >= (LANES == 2 ? BEATS / 2 : BEATS / 8))) @(negedge clk);
     push_est(NOMINAL, 0, 128, 127);
     while (est_pos < 40 && est_segs_done < est_segs_pushed) @(negedge clk);
     dm_mode = DM_OFF;

@@ -1,0 +1,33 @@
+Runs
+====
+
+One row per flow run that decided something. Slack and hold are the worst
+at the stage reached, at SS for setup and FF for hold where the stage reports
+both. Area is standard-cell area without the macros. Each run has a short
+record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - place-1
+     - snapshot before 2d34026
+     - global placement
+     - -248.6
+     - -154.6
+     - -10.5
+     - not routed
+     - not routed
+     - 90,491
+     - 12,295
+     - place-1.rst
