@@ -194,7 +194,8 @@ The estimate memory holds two halves. A load goes into a free half. A half is
 free when it is not the latest complete half and no slot bound to it still
 waits for its Gram accumulation. A load counts only if ``est_last`` comes with
 its 128th word. Then its half becomes the latest complete half, and the
-committed configuration is bound to it (section Configuration).
+configuration committed in the cycle after that word is bound to it (section
+Configuration).
 
 If ``est_last`` comes with any other word, the load is discarded, its half is
 left invalid and ``STATUS.EST_FRAMING`` is set. Words after the 128th without
@@ -337,25 +338,24 @@ writes.
 
 Writing 1 to a ``STATUS`` bit clears it. An event that reaches the fabric in
 the same cycle as the write sets the bit again. ``STATUS`` and
-``SYMBOL_COUNT`` follow the core within about ten ``hclk`` cycles.
+``SYMBOL_COUNT`` follow the core within about 15 ``hclk`` cycles, and within
+about 65 ``clk`` cycles more after a core reset.
 
 Configuration
 -------------
 
 ``LOADING``, ``CHUNK_COUNT`` and the chunk starts form the configuration.
 Writing them changes nothing in the core until ``CTRL.COMMIT`` is written.
-The commit copies the registers into holding registers and passes them to the
-core. While ``CTRL.COMMIT`` reads 1 a further commit is ignored. A core reset
-makes the core fetch the configuration again, and the core accepts no
-subcarrier and no estimate word until it has one. The fabric answers a fetch
-by sending the holding registers again, unchanged, so the core gets the last
-committed configuration. After a fabric reset there is nothing to resend
-until the next commit.
-
-``CTRL.COMMIT`` also reads 1 while a fetch is answered, for the whole of a
-core reset once a commit has been made, and for a few cycles after
-``hresetn`` rises while a transfer started before the reset completes.
-Software polls it before each commit.
+Writing 1 to ``CTRL.COMMIT`` commits the configuration registers. It reads 1
+from that write until the core has taken the configuration, and another
+commit written meanwhile is ignored. A commit written while the crossing is
+busy with an earlier transfer, a resend or a reset of either side is held, and
+then copies the configuration registers as they are when it starts. A core
+reset makes the core fetch the configuration again, and the fabric answers by
+sending the holding registers again, unchanged. The core accepts no
+subcarrier and no estimate word until it has a configuration, and after a
+core reset it always ends up with the latest committed configuration. After a
+fabric reset there is nothing to resend until the next commit.
 
 The core keeps the latest committed configuration until the next complete
 estimate load, and then binds it to that load's half. A slot uses the

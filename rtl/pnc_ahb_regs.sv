@@ -95,9 +95,7 @@ module pnc_ahb_regs (
     assign reg_start0 = start0_q;
     assign reg_start1 = start1_q;
 
-    // Commit is decoded from hwdata in the data phase, so the holding
-    // registers of the crossing load at the end of it. Their load enable is
-    // therefore an AHB input path.
+    // commit, ignored while the previous one is pending
     assign commit_request = write_enable && word_q == WORD_CTRL && hwdata[0] && !commit_busy;
 
     // status, the core's event wins over a clear in the same cycle

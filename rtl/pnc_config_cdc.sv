@@ -21,13 +21,17 @@ module pnc_config_cdc (
     logic         request_q;
     logic         acknowledge_sync;
     logic         core_valid_sync;
+    logic [3:0]   guard_q;
+    logic         guard_done;
     logic         idle;
     logic         idle_q;
     logic         settled;
+    logic         pending_q;
+    logic         sent_q;
+    logic         committed_q;
     logic         start_commit;
     logic         start_resend;
-    logic         commit_active_q;
-    logic         committed_q;
+    logic         commit_done;
     logic [23:0]  hold_loading;
     logic [4:0]   hold_count0;
     logic [4:0]   hold_count1;
@@ -35,6 +39,7 @@ module pnc_config_cdc (
     logic [191:0] hold_start1;
     logic         request_sync;
     logic         acknowledge_q;
+    logic         armed_q;
     logic         take;
     logic         valid_q;
 
@@ -51,24 +56,68 @@ module pnc_config_cdc (
         .q   (core_valid_sync)
     );
 
+    // A fabric reset can cut a request that the core has not sampled yet,
+    // and the core may still take it and acknowledge it after the reset.
+    // Keep the holding registers closed for 15 hclk cycles, long enough
+    // while the clk period is at most four hclk periods.
+    always_ff @(posedge hclk) begin
+        if (fabric_reset)
+            guard_q <= '0;
+        else if (!guard_done)
+            guard_q <= guard_q + 4'd1;
+    end
+
+    assign guard_done = &guard_q;
+
     // The acknowledge and the core's valid flag can resolve one hclk cycle
-    // apart. Resends and the end of a commit wait for a second idle cycle, so
-    // they see both.
-    assign idle = request_q == acknowledge_sync;
-    assign settled = idle & idle_q;
-    assign start_commit = !fabric_reset && idle && commit_request;
-    assign start_resend = !fabric_reset && settled && !commit_request && committed_q && !core_valid_sync;
+    // apart, so decisions that read the valid flag wait for a second idle cycle.
+    assign idle = !request_q && !acknowledge_sync;
+    assign settled = !fabric_reset && idle && idle_q && guard_done;
 
     always_ff @(posedge hclk) begin
-        idle_q <= idle;
+        if (fabric_reset)
+            idle_q <= 1'b0;
+        else
+            idle_q <= idle;
     end
 
-    // The request toggle has no reset. A fabric reset only blocks new
-    // transfers, so one in flight completes on stable holding registers.
+    // A commit waits for a free crossing and copies the working registers
+    // then. The holding registers are sent again while the core's valid flag
+    // is low, both for a core reset and for a transfer that ended without a
+    // copy.
+    assign start_commit = settled && pending_q && !sent_q;
+    assign start_resend = settled && committed_q && !core_valid_sync && !(pending_q && !sent_q);
+    assign commit_done = settled && sent_q && core_valid_sync;
+
     always_ff @(posedge hclk) begin
-        if (start_commit || start_resend)
-            request_q <= ~request_q;
+        if (fabric_reset) begin
+            pending_q <= 1'b0;
+            sent_q <= 1'b0;
+            committed_q <= 1'b0;
+        end else begin
+            if (commit_request)
+                pending_q <= 1'b1;
+            else if (commit_done)
+                pending_q <= 1'b0;
+            if (start_commit)
+                sent_q <= 1'b1;
+            else if (commit_done)
+                sent_q <= 1'b0;
+            if (start_commit)
+                committed_q <= 1'b1;
+        end
     end
+
+    always_ff @(posedge hclk) begin
+        if (fabric_reset)
+            request_q <= 1'b0;
+        else if (start_commit || start_resend)
+            request_q <= 1'b1;
+        else if (acknowledge_sync)
+            request_q <= 1'b0;
+    end
+
+    assign commit_busy = pending_q;
 
     // holding registers, no reset
     always_ff @(posedge hclk) begin
@@ -81,22 +130,6 @@ module pnc_config_cdc (
         end
     end
 
-    // commit state
-    always_ff @(posedge hclk) begin
-        if (fabric_reset) begin
-            commit_active_q <= 1'b0;
-            committed_q <= 1'b0;
-        end else begin
-            commit_active_q <= start_commit | (commit_active_q & !(settled & core_valid_sync));
-            committed_q <= committed_q | start_commit;
-        end
-    end
-
-    // Busy also covers resends and a transfer that drains after a fabric
-    // reset. A commit is refused then rather than queued, because a queued one
-    // would load working registers written after it.
-    assign commit_busy = commit_active_q | !idle;
-
     // core side
     pnc_sync #(.WIDTH(1)) u_request_sync (
         .clk (clk),
@@ -104,13 +137,24 @@ module pnc_config_cdc (
         .q   (request_sync)
     );
 
-    // The acknowledge follows the request also in reset. A transfer that a core
-    // reset cuts is acknowledged without a copy and is fetched again.
     always_ff @(posedge clk) begin
-        acknowledge_q <= request_sync;
+        if (core_reset)
+            acknowledge_q <= 1'b0;
+        else
+            acknowledge_q <= request_sync;
     end
 
-    assign take = !core_reset && (request_sync != acknowledge_q);
+    // A request found high after a core reset may be one the fabric has
+    // already withdrawn, with the holding registers about to change. It is
+    // acknowledged without a copy, and the fabric sends again.
+    always_ff @(posedge clk) begin
+        if (core_reset)
+            armed_q <= 1'b0;
+        else if (!request_sync)
+            armed_q <= 1'b1;
+    end
+
+    assign take = !core_reset && request_sync && !acknowledge_q && armed_q;
 
     always_ff @(posedge clk) begin
         if (take) begin

@@ -129,13 +129,30 @@ module pnc_est_load (
   logic [191:0] copy_start0 [2];
   logic [191:0] copy_start1 [2];
 
+  logic copy_pending;
+  logic copy_half;
+
+  // The copy follows the last word by one cycle, so the estimate port does
+  // not drive the enables of the copy registers. No slot bound to the half
+  // can reach its Gram reads before then.
   always_ff @(posedge clk) begin
-    if (store && word_count == 7'd127 && est_last) begin
-      copy_loading[word_half] <= config_loading;
-      copy_count0[word_half] <= config_count0;
-      copy_count1[word_half] <= config_count1;
-      copy_start0[word_half] <= config_start0;
-      copy_start1[word_half] <= config_start1;
+    if (core_reset)
+      copy_pending <= 1'b0;
+    else
+      copy_pending <= store && word_count == 7'd127 && est_last;
+  end
+
+  always_ff @(posedge clk) begin
+    copy_half <= word_half;
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_pending) begin
+      copy_loading[copy_half] <= config_loading;
+      copy_count0[copy_half] <= config_count0;
+      copy_count1[copy_half] <= config_count1;
+      copy_start0[copy_half] <= config_start0;
+      copy_start1[copy_half] <= config_start1;
     end
   end
 

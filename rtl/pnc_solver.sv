@@ -54,6 +54,7 @@ module pnc_solver (
     S_ISSUE,
     S_WAIT,
     S_DIVIDE,
+    S_QUOTIENT,
     S_TAPS,
     S_DONE
   } state_t;
@@ -420,11 +421,14 @@ module pnc_solver (
               quotient <= {quotient[29:0], 1'b1};
             end
             count <= count + 5'd1;
-            if (count == 5'd30) begin
-              step <= step + 5'd1;
-              state <= S_STEP;
-            end
+            if (count == 5'd30)
+              state <= S_QUOTIENT;
           end
+        end
+
+        S_QUOTIENT: begin
+          step <= step + 5'd1;
+          state <= S_STEP;
         end
 
         S_TAPS: begin
@@ -835,10 +839,10 @@ module pnc_solver (
       write_sel = norm_dest;
       write_im = norm_im;
       write_data = norm_data;
-    end else if (state == S_DIVIDE && count == 5'd30) begin
+    end else if (state == S_QUOTIENT) begin
       write_en = 1'b1;
       write_sel = op_dest;
-      write_data = {1'b0, trial[33] ? {quotient[29:0], 1'b0} : {quotient[29:0], 1'b1}};
+      write_data = {1'b0, quotient};
     end else if (result_valid && state == S_WAIT) begin
       write_en = 1'b1;
       write_sel = op_dest;

@@ -11,11 +11,15 @@ module pnc_status_cdc (
 
     logic        request_q;
     logic        acknowledge_sync;
+    logic [5:0]  core_guard_q;
+    logic        core_guard_done;
     logic        capture;
     logic [6:0]  sticky_q;
     logic [6:0]  snapshot_bits_q;
     logic [31:0] snapshot_count_q;
     logic        request_sync;
+    logic [3:0]  fabric_guard_q;
+    logic        fabric_guard_done;
     logic        acknowledge_q;
     logic        take;
     logic        taken_q;
@@ -28,12 +32,29 @@ module pnc_status_cdc (
         .q   (acknowledge_sync)
     );
 
+    // A core reset can cut a request that the fabric has not sampled yet,
+    // and the fabric may still take it after the reset. No snapshot is
+    // loaded for 63 clk cycles, long enough while the hclk period is at most
+    // 15 clk periods.
+    always_ff @(posedge clk) begin
+        if (core_reset)
+            core_guard_q <= '0;
+        else if (!core_guard_done)
+            core_guard_q <= core_guard_q + 6'd1;
+    end
+
+    assign core_guard_done = &core_guard_q;
+
     // a new snapshot as soon as the previous one is acknowledged
-    assign capture = request_q == acknowledge_sync;
+    assign capture = !core_reset && core_guard_done && !request_q && !acknowledge_sync;
 
     always_ff @(posedge clk) begin
-        if (capture)
-            request_q <= ~request_q;
+        if (core_reset)
+            request_q <= 1'b0;
+        else if (capture)
+            request_q <= 1'b1;
+        else if (acknowledge_sync)
+            request_q <= 1'b0;
     end
 
     // events since the last snapshot, those of the capture cycle go to the next
@@ -46,15 +67,9 @@ module pnc_status_cdc (
             sticky_q <= sticky_q | status_events;
     end
 
-    // A core reset clears the snapshot even while it is in flight, so the fabric
-    // never reports the power-up contents. If the fabric takes it in the same
-    // cycle, bits can only fall to zero, and only events of the core being reset
-    // are lost. The count of that one snapshot can be mixed.
+    // snapshot, no reset
     always_ff @(posedge clk) begin
-        if (core_reset) begin
-            snapshot_bits_q <= '0;
-            snapshot_count_q <= '0;
-        end else if (capture) begin
+        if (capture) begin
             snapshot_bits_q <= sticky_q;
             snapshot_count_q <= symbol_count;
         end
@@ -67,13 +82,29 @@ module pnc_status_cdc (
         .q   (request_sync)
     );
 
-    // the acknowledge holds during a fabric reset, so the snapshot in flight is taken after it
+    // After a fabric reset the synchronizer can still show a request that
+    // the core withdrew on the acknowledge the reset cleared. The fabric
+    // neither takes nor acknowledges for 15 hclk cycles, so that request has
+    // gone while the clk period is at most four hclk periods, and one still
+    // high is a snapshot not taken yet. That snapshot can be one taken just
+    // before the reset, and is then reported again.
     always_ff @(posedge hclk) begin
-        if (!fabric_reset)
+        if (fabric_reset)
+            fabric_guard_q <= '0;
+        else if (!fabric_guard_done)
+            fabric_guard_q <= fabric_guard_q + 4'd1;
+    end
+
+    assign fabric_guard_done = &fabric_guard_q;
+
+    always_ff @(posedge hclk) begin
+        if (fabric_reset)
+            acknowledge_q <= 1'b0;
+        else if (fabric_guard_done)
             acknowledge_q <= request_sync;
     end
 
-    assign take = !fabric_reset && (request_sync != acknowledge_q);
+    assign take = !fabric_reset && fabric_guard_done && request_sync && !acknowledge_q;
 
     // the crossing registers load only on take, the pulse is formed behind them
     always_ff @(posedge hclk) begin
@@ -82,7 +113,10 @@ module pnc_status_cdc (
     end
 
     always_ff @(posedge hclk) begin
-        taken_q <= take;
+        if (fabric_reset)
+            taken_q <= 1'b0;
+        else
+            taken_q <= take;
     end
 
     assign status_set = taken_q ? taken_bits_q : '0;
