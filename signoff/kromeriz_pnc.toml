@@ -57,3 +57,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset enters through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n still while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.request_q", "u_config_cdc.acknowledge_q", "u_config_cdc.valid_q", "u_status_cdc.request_q", "u_status_cdc.acknowledge_q"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, and the core's configuration-valid flag, which asks the fabric for a resend"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.hold_*", "u_status_cdc.snapshot_*"]
+reason = "held configuration and status snapshot, read only after the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["hsize"]
+reason = "every access is a word access, so the transfer size is not decoded"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the slave inserts no wait state and always answers OKAY"
