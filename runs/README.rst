@@ -31,3 +31,14 @@ record in this folder.
      - 90,491
      - 12,295
      - place-1.rst
+   * - place-2
+     - f15b6d8
+     - detailed placement
+     - +3.0
+     - 0.0
+     - -11.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 60,905
+     - 8,628
+     - place-2.rst

@@ -13,23 +13,26 @@ placement are in. Routing, GDS and a whole sign-off run are not done yet.
 
 ## Targets
 
+![placed layout](runs/layout-small.png)
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with OCV | 889 ps | -248.6 ps WNS at global placement | place-1 |
-| Fabric clock, SS with OCV | 2.5 ns | not measured after placement | |
-| Hold at FF | 0 ps | -10.5 ps at global placement | place-1 |
-| Sweep cycles x lanes | at most 6,336 | 3,168 x 2 = 6,336 | bench, `+test=workload` |
+| Core clock, SS with OCV | 889 ps | +3.0 ps WNS after detailed placement | place-2 |
+| Fabric clock, SS with OCV | 2.5 ns | met after detailed placement (the worst path is on `clk`) | place-2 |
+| Hold at FF | 0 ps | -11.5 ps with ideal clocks, before the tree | place-2 |
+| Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | bench, `+test=workload` |
 | Sweep rate at 75% ready | equal to the ready share | 75% at 75% | bench, `+test=backpressure` |
-| Outline | 1.3 to 1, long edge south | 312.768 x 240.570 um (1.300) | place-1 |
-| Starting utilization | 53% | 52.68% | place-1 |
-| SLVT share | at most 32% | 7.0% at global placement | place-1 |
-| Scan chains | 8, at most 1,500 flops | 1,430 at most | place-1 |
+| Outline | 1.3 to 1, long edge south | 300.510 x 231.120 um core (1.300) | place-2 |
+| Starting utilization | 53% | 52.89% at floorplan | place-2 |
+| Placed cells | about 50,000 | 60,905 and 8,900 taps, one lane | place-2 |
+| SLVT share | at most 32% | 13.7% after placement | place-2 |
+| Scan chains | 8, at most 1,500 flops | 1,219 at most, all shifted intact | place-2 |
 | Static IR drop | 2% per rail | not run | |
-| Signal layers | M2 to M7 | not routed | |
+| Signal layers | M2 to M7 | set in the flow, not routed | |
 | DRC, LVS | no error beyond a stock block's | not run | |
 
-Figures name the run in `runs/` that produced them. Open misses are listed
-in `signoff/pending`.
+Figures name the run in `runs/` that produced them, and each run names its
+RTL commit. Open misses are listed in `signoff/pending`.
 
 ## Tools
 
