@@ -488,3 +488,68 @@ a slot is still empty again in time. It fills in 3,168 cycles, its taps are
 ready about 1,200 cycles later, and a sweep with the demapper ready on 75% of
 cycles takes 8,448 cycles, about 12,800 in all against the 20,024 cycles after
 which the slot is needed again.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.3 to 1 with the long edge south, sized for
+53% starting utilization as sign-off counts it: standard cells after scan
+replacement, taps and macros, over the core area. The floorplan script sizes
+the core from the synthesized netlist with the scan flops' extra area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - eight buffer macros, 20.33 x 166.6 um
+     - 27,096
+   * - estimate macro, 16.72 x 42.0 um
+     - 702
+   * - standard cells after scan replacement, and taps
+     - 8,936
+   * - total
+     - 36,734
+   * - core at 52.89%
+     - 69,454
+
+The core is 300.510 x 231.120 um (run place-2).
+
+The eight buffer macros stand in one row on the north edge as four pairs,
+one pair per layer and slot, layer 0 west and layer 1 east. The macros of a
+pair face their pins into a shared channel of 14 um, which holds the request
+and capture registers of both and their hold buffers. The west macro of a
+pair is turned R180 and the east one MX, so the address and control pins are
+at the south end, nearest the freeze path, and the read data returns down the
+channel. The row takes 8 x 20.33 + 4 x 14 = 218.6 um of the width. The
+estimate macro stands in the gap between the layer groups, with the Gram
+accumulator and the solver below it. The banks leave a strip of 64.5 um along
+the south edge for the lanes, ingress, output, AHB-Lite and the crossings.
+Macros have halos of 2 um, and the channels have placement blockages outside
+the registers' reach.
+
+All 265 pins (one lane) are on the south edge on M5, in the neighbours'
+order, about 1.1 um apart on average against an M5 pitch of 0.048 um.
+
+Clock tree, power grid and scan
+-------------------------------
+
+The clock enters at the south-east. The tree is built with the clock wire
+estimate on M5 and large LVT buffers, and the macros' clock pins are hung on
+the register tree after it is built. Registers on port paths stay within
+30 ps of their clock's mean arrival.
+
+Signals route on M2 to M7. M8 and M9 carry only the power grid, and the
+block's supply pins are M9 straps. The grid runs M1 and M2 rails, M5 straps
+over the rows and over the macros' M4 pins, and M6, M7, M8 and M9 straps.
+Static IR drop is at most 2% per rail, with 3 mW for each buffer macro and
+1.5 mW for the estimate macro, measured from the M9 supply pins.
+
+Flops map to LVT, and SLVT is held to 32% of cells. Scan replaces every flop
+but the synchronizers with its SDFH twin, in eight chains of at most 1,500
+flops, stitched by location after global placement. Chains 0 to 6 hold the
+``clk`` flops and chain 7 the ``hclk`` flops. The scan ports pass through AND
+gates with ``test_mode``, so they are quiet in functional mode. Clock gates
+take ``scan_en`` as their test enable. The flow's SDC leaves ``scan_en`` free,
+because OpenSTA passes no edge through an ASAP7 clock gate whose test enable
+is held high, and the sign-off modes hold it by case analysis.
