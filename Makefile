@@ -33,6 +33,7 @@ xprop:
 # flow stages, build/flow
 include flow/flow.mk
 include scripts/scan.mk
+include flow/views/views.mk
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
