@@ -334,8 +334,14 @@ Each slot has its own tap registers, so the solver can finish symbol n+1
 while symbol n is swept. Each lane keeps a copy of the taps of both slots
 beside its multipliers, and a slot tag that travels with the data selects
 them, so back-to-back sweeps switch taps exactly at the first sample of the
-next slot. A tap register changes only between sweeps, but it is timed as a
-single-cycle path.
+next slot. The tap registers are timed as single-cycle paths.
+
+Each lane also keeps a third tap set. From a symbol's first output to its
+last, the lane treats that symbol's slot as in use. If the solver replaces
+the slot's taps in that time, which a long freeze after the slot's release
+allows, the lane first moves the old taps into the third set, and the
+symbol's remaining outputs take them from there. The banks are still
+released on the edge that moves the slot's last read into the lane.
 
 Clocks, resets and modes
 ------------------------

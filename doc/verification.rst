@@ -106,3 +106,47 @@ Other checks of the project
      - ``scripts/check_floorplan.py``
      - utilization, outline, keep-outs, pin sides and order, macro
        orientation, chains, routing layers
+
+Coverage and mutants
+--------------------
+
+All twelve runs together reach 98.1% of the RTL's lines (1,475 of 1,503) and
+96.6% of its branches (540 of 559), against 90% each. Of the mutants that
+sign-off draws with its default seed, 29 of 30 are caught over all modules
+and 17 of 20 in control logic, against bars of 26 and 14. Four survive, and
+each was worked through by hand. None changes an output that the interface
+defines, and the sign-off proof timed out on all four, so they stay listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no output changes
+   * - ``pnc_slot_ctrl.sv``: a bit of ``bind_pending_n[~slot]`` inverted
+     - the branch needs a bind pending for slot 1 while a NEWER decision is
+       taken on slot 0, and slot 0 was empty a cycle earlier, so a layer that
+       has just started there takes the other branch
+   * - ``pnc_solver.sv``: ``product_valid`` stuck at 1 in the carry of the
+       accumulator
+     - it changes ``acc_carry`` only in cycles without a valid product, and
+       every accumulation starts by overwriting it and is read the cycle after
+       its last product
+   * - ``pnc_solver.sv``: ``solve_start`` stuck at 1 for ``singular_q``
+     - the flag is cleared on every idle cycle instead of at the start, which
+       changes only what a lane's tap copy loads during a core reset after a
+       singular solve, and so only ``dm_data`` while ``dm_valid`` is low
+   * - ``pnc_solver.sv``: bit 3 of ``op_y`` inverted
+     - the flipped bit also feeds its hold path, so it flips on every held
+       cycle, and the register is read exactly two cycles after it is loaded
+
+A draw with ``--seed 2`` caught 26 of 30 and 17 of 20, with survivors in
+``pnc_solver.sv`` (a carry-save bit), ``pnc_ingress.sv`` (``sample_stray``
+stuck at 0), ``pnc_gram.sv`` (``solver_busy`` inverted in ``layer_ok``,
+``scan_ok[0]`` stuck at 1), ``pnc_slot_ctrl.sv`` (``event_valid[1]`` stuck at
+1), ``pnc_sweep_ctrl.sv`` (``even_en`` stuck at 1) and ``pnc_solver.sv``
+(``diag_or == 0`` stuck at 1). They have not been analysed yet.
+
+The run ``slot_release`` found that a symbol's last output could take the
+taps of the next symbol in the same slot when the demapper held ready low for
+longer than a refill and a solve. The lane's third tap set fixes it.

@@ -41,11 +41,19 @@ module pnc_sweep_lane #(
 
     logic                               gated_clk;
     logic        [1:0]                  tap_clk;
+    logic                               retain_clk;
 
     // taps of both slots: {j(1), j(0), j(-1)}
     logic        [2:0][31:0]            taps_slot0;
     logic        [2:0][31:0]            taps_slot1;
     logic        [2:0][31:0]            taps_window;
+
+    // taps kept for a symbol's last outputs
+    logic        [2:0][31:0]            taps_retained;
+    logic                               retain;
+    logic                               retained;
+    logic                               sweeping;
+    logic                               sweeping_slot;
 
     logic                               read_layer;
     logic        [2:0]                  sample_index;
@@ -111,7 +119,7 @@ module pnc_sweep_lane #(
         .gated_clk   (gated_clk)
     );
 
-    // tap copies, written only between sweeps of their slot
+    // tap copies
     pnc_clock_gate u_tap_gate0 (
         .clk         (clk),
         .enable      ((taps_valid & ~taps_slot) | core_reset),
@@ -132,6 +140,47 @@ module pnc_sweep_lane #(
 
     always_ff @(posedge tap_clk[1]) begin
         taps_slot1 <= {tap_p1, tap_0, tap_m1};
+    end
+
+    // Move a slot's taps aside when the solver replaces them before the last
+    // output of the slot's symbol has taken them. The slot is released ahead
+    // of that output, so a long freeze lets it fill and solve again.
+    assign retain = taps_valid & sweeping & (taps_slot == sweeping_slot);
+
+    pnc_clock_gate u_retain_gate (
+        .clk         (clk),
+        .enable      (retain | core_reset),
+        .test_enable (test_enable),
+        .gated_clk   (retain_clk)
+    );
+
+    always_ff @(posedge retain_clk) begin
+        taps_retained <= sweeping_slot ? taps_slot1 : taps_slot0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            retained <= 1'b0;
+        end else begin
+            retained <= retain | (retained & sweeping);
+        end
+    end
+
+    // first to last output of a symbol
+    always_ff @(posedge gated_clk) begin
+        if (core_reset) begin
+            sweeping <= 1'b0;
+        end else if (transport_first) begin
+            sweeping <= 1'b1;
+        end else if (transport_last) begin
+            sweeping <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (transport_first) begin
+            sweeping_slot <= transport_tap_slot;
+        end
     end
 
     // transport from the capture registers
@@ -181,7 +230,11 @@ module pnc_sweep_lane #(
         end
 
         // the step's slot tag picks the taps that go with its window
-        taps_window <= transport_tap_slot ? taps_slot1 : taps_slot0;
+        if (retained & sweeping) begin
+            taps_window <= taps_retained;
+        end else begin
+            taps_window <= transport_tap_slot ? taps_slot1 : taps_slot0;
+        end
 
         window_first <= transport_first;
         window_last  <= transport_last;

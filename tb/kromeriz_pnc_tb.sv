@@ -1460,6 +1460,14 @@ module kromeriz_pnc_tb;
     wait_outputs("late ready");
     check_status(case_status(NOMINAL), "late ready");
     check_symbol_count("late ready");
+
+    // a demapper that stops just before the end of a symbol; a stop covers three symbols,
+    // so the second one holds a symbol of the other slot
+    dm_mode = DM_ALWAYS;
+    solved_behind_held_beats(1, 3);
+    solved_behind_held_beats(0, 3);
+    check_status(case_status(NOMINAL), "symbols behind held beats");
+    check_symbol_count("symbols behind held beats");
   endtask
 
   // DR-4 the next symbol waits for the slot while the last beats are held
@@ -1476,6 +1484,33 @@ module kromeriz_pnc_tb;
     if (tail_fft_waiting == 0) fail("the FFT never waited for a slot while the last beats were held");
     check_status(case_status(NOMINAL), "slot release");
     check_symbol_count("slot release");
+
+    // the held beats still need the taps of their slot when the slot has filled and solved again
+    dm_mode = DM_ALWAYS;
+    solved_behind_held_beats(1, 9);
+    solved_behind_held_beats(0, 9);
+    check_status(case_status(NOMINAL), "symbols behind held beats");
+    check_symbol_count("symbols behind held beats");
+  endtask
+
+  // both slots fill and solve while the demapper holds the last beats of the symbol ahead of them;
+  // they must still leave in the order in which they became full
+  task automatic solved_behind_held_beats(int s, int beats_left);
+    string what = $sformatf("symbols solved behind %0d held beats", beats_left);
+    send_symbol(NOMINAL, s, take_number());
+    expect_symbol(NOMINAL, s);
+    while (!(exp_q.size() == 1 && beat >= BEATS - beats_left)) @(negedge clk);
+    dm_mode = DM_OFF;
+    for (int i = 1; i <= 2; i++) begin
+      send_symbol(NOMINAL, (s + i) % 4, take_number());
+      expect_symbol(NOMINAL, (s + i) % 4);
+    end
+    wait_fft_idle(what);
+    repeat (3000) @(negedge clk);
+    if (exp_q.size() != 3 || beat == 0 || dm_valid !== 1'b1)
+      fail($sformatf("%s: the held symbol did not wait at beat %0d (dm_valid=%b)", what, beat, dm_valid));
+    dm_mode = DM_ALWAYS;
+    wait_outputs(what);
   endtask
 
   // layers at different symbols when the core reset hits; newer is true when the lagging layer resumes first
@@ -1538,6 +1573,29 @@ module kromeriz_pnc_tb;
 
     realign_after_reset(1);
     realign_after_reset(0);
+
+    skipped_symbol(0);
+    skipped_symbol(1);
+  endtask
+
+  // the lagging layer skips a symbol while the leading one writes the next slot: the leading layer's
+  // symbols in both slots are dropped, then the lagging layer's in-progress symbol, and both meet at n+2
+  task automatic skipped_symbol(int ahead);
+    int lag = 1 - ahead;
+    int n = next_number;
+    longint base = fft_total[ahead] + longint'(pending_subcarriers(ahead));
+    string what = $sformatf("layer %0d skips a symbol", lag);
+    for (int i = 0; i < 4; i++) void'(take_number());
+    for (int m = n; m < n + 4; m++) push_fft(ahead, NOMINAL, m % 4, 0, SC, 1, m % 16);
+    push_fft(lag, NOMINAL, (n + 1) % 4, 0, SC, 1, (n + 1) % 16, 0, base + SC + 1000);
+    for (int m = n + 2; m < n + 4; m++) begin
+      push_fft(lag, NOMINAL, m % 4, 0, SC, 1, m % 16);
+      expect_symbol(NOMINAL, m % 4);
+    end
+    wait_outputs(what);
+    check_status(case_status(NOMINAL) | (7'b1 << LAYER_ALIGN_BIT), what);
+    check_symbol_count(what);
+    clear_status();
   endtask
 
   initial begin
