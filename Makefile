@@ -44,5 +44,9 @@ check-floorplan: place
 ci:
 	bash .ci/run
 
-signoff:
+# whole sign-off from a clean checkout: layout, the project's own checks, then signoff
+signoff: final
+	bash tests/xprop/run.sh
+	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
+	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/kromeriz_pnc
