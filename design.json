@@ -9,6 +9,7 @@
     "rtl/pnc_ingress.sv",
     "rtl/pnc_slot_ctrl.sv",
     "rtl/pnc_est_load.sv",
+    "rtl/pnc_csa_tree.sv",
     "rtl/pnc_gram.sv",
     "rtl/pnc_solver.sv",
     "rtl/pnc_sweep_ctrl.sv",

@@ -211,6 +211,10 @@ Every unit is one module in one file under ``rtl/``.
    * - ``pnc_solver``
      - clk
      - loading, normalization, LDL\ :sup:`H`, substitution, taps of a slot
+   * - ``pnc_csa_tree``
+     - clk
+     - carry-save reduction with one registered level, shared by the Gram
+       accumulator's and the solver's multipliers
    * - ``pnc_sweep_ctrl``
      - clk
      - read sequence, circular neighbours, framing of output beats

@@ -431,28 +431,7 @@ module pnc_gram (
   // (x * y negates xi*yi in re, conj(x) * y negates xi*yr in im)
   localparam int FIELD = 34;
   localparam int ROWS = 34;
-  localparam int CUT = 5;
   localparam logic [FIELD-1:0] CORRECTION = (FIELD'(1) << 17) - (FIELD'(1) << 32);
-
-  function automatic int rows_after(int level);
-    int rows = ROWS;
-    for (int index = 0; index < level; index++)
-      rows = 2 * (rows / 3) + rows % 3;
-    return rows;
-  endfunction
-
-  function automatic int tree_depth();
-    int rows = ROWS;
-    int levels = 0;
-    while (rows > 2) begin
-      rows = 2 * (rows / 3) + rows % 3;
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = tree_depth();
-  localparam int CUT_ROWS = rows_after(CUT);
 
   logic [FIELD-1:0] component_sum [2];
   logic [FIELD-1:0] component_carry [2];
@@ -466,8 +445,9 @@ module pnc_gram (
     logic [15:0] second_x;
     logic [15:0] second_y;
     logic [15:0] row;
-    logic [FIELD-1:0] tree [LEVELS+1][ROWS];
-    logic [FIELD-1:0] tree_cut_q [CUT_ROWS];
+    logic [ROWS-1:0][FIELD-1:0] partial;
+    logic [FIELD-1:0] reduced_sum;
+    logic [FIELD-1:0] reduced_carry;
 
     if (part == 0) begin : g_re
       assign first_x = issue_xr;
@@ -493,44 +473,27 @@ module pnc_gram (
           assign second_bits[column] = second_x[column] & second_y[row];
         end
       end
-      assign tree[0][row] = FIELD'(first_bits) << row;
-      assign tree[0][16 + row] = FIELD'(second_bits) << row;
+      assign partial[row] = FIELD'(first_bits) << row;
+      assign partial[16 + row] = FIELD'(second_bits) << row;
     end
     assign row = issue_row[part];
-    assign tree[0][32] = FIELD'($signed(row));
-    assign tree[0][33] = CORRECTION;
+    assign partial[32] = FIELD'($signed(row));
+    assign partial[33] = CORRECTION;
 
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
-      localparam int IN = rows_after(level);
-      localparam int GROUPS = IN / 3;
-      for (genvar group = 0; group < GROUPS; group++) begin : g_csa
-        logic [FIELD-1:0] x, y, z;
-        if (level == CUT) begin : g_cut
-          assign x = tree_cut_q[3 * group];
-          assign y = tree_cut_q[3 * group + 1];
-          assign z = tree_cut_q[3 * group + 2];
-        end else begin : g_direct
-          assign x = tree[level][3 * group];
-          assign y = tree[level][3 * group + 1];
-          assign z = tree[level][3 * group + 2];
-        end
-        assign tree[level + 1][2 * group] = x ^ y ^ z;
-        assign tree[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
-      end
-      for (genvar rest = 0; rest < IN % 3; rest++) begin : g_pass
-        if (level == CUT) begin : g_cut
-          assign tree[level + 1][2 * GROUPS + rest] = tree_cut_q[3 * GROUPS + rest];
-        end else begin : g_direct
-          assign tree[level + 1][2 * GROUPS + rest] = tree[level][3 * GROUPS + rest];
-        end
-      end
-    end
+    pnc_csa_tree #(
+        .WIDTH (FIELD),
+        .ROWS  (ROWS),
+        .CUT   (5)
+    ) u_tree (
+        .clk   (clk),
+        .rows  (partial),
+        .sum   (reduced_sum),
+        .carry (reduced_carry)
+    );
 
     always_ff @(posedge clk) begin
-      for (int row = 0; row < CUT_ROWS; row++)
-        tree_cut_q[row] <= tree[CUT][row];
-      component_sum[part] <= tree[LEVELS][0];
-      component_carry[part] <= tree[LEVELS][1];
+      component_sum[part] <= reduced_sum;
+      component_carry[part] <= reduced_carry;
     end
   end
 

@@ -623,31 +623,11 @@ module pnc_solver (
   // 32 x 17 signed Baugh-Wooley rows, a negation row and the correction constant, in a 66-bit field
   localparam int FIELD = 66;
   localparam int ROWS = 19;
-  localparam int CUT = 3;
-
-  function automatic int rows_after(int level);
-    int rows = ROWS;
-    for (int index = 0; index < level; index++)
-      rows = 2 * (rows / 3) + rows % 3;
-    return rows;
-  endfunction
-
-  function automatic int tree_depth();
-    int rows = ROWS;
-    int levels = 0;
-    while (rows > 2) begin
-      rows = 2 * (rows / 3) + rows % 3;
-      levels++;
-    end
-    return levels;
-  endfunction
-
-  localparam int LEVELS = tree_depth();
-  localparam int CUT_ROWS = rows_after(CUT);
   localparam logic [FIELD-1:0] CORRECTION = (FIELD'(1) << 31) + (FIELD'(1) << 16) - (FIELD'(1) << 48);
 
-  logic [FIELD-1:0] tree [LEVELS+1][ROWS];
-  logic [FIELD-1:0] tree_cut_q [CUT_ROWS];
+  logic [ROWS-1:0][FIELD-1:0] partial;
+  logic [FIELD-1:0] reduced_sum;
+  logic [FIELD-1:0] reduced_carry;
 
   for (genvar row = 0; row < 17; row++) begin : g_row
     logic [31:0] bits;
@@ -658,36 +638,21 @@ module pnc_solver (
         assign bits[column] = issue_a[column] & issue_b[row];
       end
     end
-    assign tree[0][row] = FIELD'(bits) << row;
+    assign partial[row] = FIELD'(bits) << row;
   end
-  assign tree[0][17] = issue_negate ? FIELD'($signed(issue_b)) : '0;
-  assign tree[0][18] = CORRECTION;
+  assign partial[17] = issue_negate ? FIELD'($signed(issue_b)) : '0;
+  assign partial[18] = CORRECTION;
 
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int IN = rows_after(level);
-    localparam int GROUPS = IN / 3;
-    for (genvar group = 0; group < GROUPS; group++) begin : g_csa
-      logic [FIELD-1:0] x, y, z;
-      if (level == CUT) begin : g_cut
-        assign x = tree_cut_q[3 * group];
-        assign y = tree_cut_q[3 * group + 1];
-        assign z = tree_cut_q[3 * group + 2];
-      end else begin : g_direct
-        assign x = tree[level][3 * group];
-        assign y = tree[level][3 * group + 1];
-        assign z = tree[level][3 * group + 2];
-      end
-      assign tree[level + 1][2 * group] = x ^ y ^ z;
-      assign tree[level + 1][2 * group + 1] = ((x & y) | (x & z) | (y & z)) << 1;
-    end
-    for (genvar rest = 0; rest < IN % 3; rest++) begin : g_pass
-      if (level == CUT) begin : g_cut
-        assign tree[level + 1][2 * GROUPS + rest] = tree_cut_q[3 * GROUPS + rest];
-      end else begin : g_direct
-        assign tree[level + 1][2 * GROUPS + rest] = tree[level][3 * GROUPS + rest];
-      end
-    end
-  end
+  pnc_csa_tree #(
+      .WIDTH (FIELD),
+      .ROWS  (ROWS),
+      .CUT   (3)
+  ) u_tree (
+      .clk   (clk),
+      .rows  (partial),
+      .sum   (reduced_sum),
+      .carry (reduced_carry)
+  );
 
   logic        tree_valid;
   logic        tree_high;
@@ -703,16 +668,14 @@ module pnc_solver (
   logic        product_im_q;
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < CUT_ROWS; row++)
-      tree_cut_q[row] <= tree[CUT][row];
     tree_valid <= issue_valid;
     tree_high <= issue_high;
     tree_first <= issue_first;
     tree_last <= issue_last;
     tree_im <= issue_im;
 
-    product_sum <= tree[LEVELS][0];
-    product_carry <= tree[LEVELS][1];
+    product_sum <= reduced_sum;
+    product_carry <= reduced_carry;
     product_valid <= tree_valid;
     product_high <= tree_high;
     product_first_q <= tree_first;
