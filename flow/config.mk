@@ -34,7 +34,10 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
-export ABC_AREA               = 0
+# ABC's area script maps for delay (map with timing-driven sizing). Against
+# the speed script it turned -31 ps of unplaced slack into +125 ps, with 5%
+# fewer cells.
+export ABC_AREA               = 1
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # floorplan
@@ -51,9 +54,10 @@ export POST_FLOORPLAN_TCL    = $(PNC_FLOW_DIR)/scripts/floorplan_post.tcl
 export MACRO_PLACEMENT_TCL   = $(PNC_FLOW_DIR)/scripts/macro_place.tcl
 export MACRO_CHANNEL         = 14
 export MACRO_PLACE_HALO      = 2 2
-# Rows stop half a channel short of a bank macro, so the pin channels and the
-# gaps between pairs hold no rows, no taps and no logic.
-export MACRO_ROWS_HALO_X     = 7
+# Rows reach into the pin channels, whose soft blockages keep logic out, so
+# repair buffers of the macro nets are legalized beside the pins. The gaps
+# between pairs hold no rows.
+export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2
 export POST_TAPCELL_TCL      = $(PNC_FLOW_DIR)/scripts/tapcell_post.tcl
 export PDN_TCL               = $(PNC_FLOW_DIR)/pdn.tcl
@@ -64,10 +68,7 @@ export SCAN_CHAIN_MAX        = 1500
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL  = $(PNC_FLOW_DIR)/scripts/scan_stitch.tcl
-# Buffers that repair_design drops on long macro nets land in the blocked pin
-# channels, up to 160 um from the nearest row, so legalization must be free to
-# carry them that far.
-export DETAIL_PLACEMENT_ARGS  = -max_displacement {200 200}
+export POST_DETAIL_PLACE_TCL  = $(PNC_FLOW_DIR)/scripts/place_repair.tcl
 export HOLD_SLACK_MARGIN      = 15
 export TNS_END_PERCENT        = 100
 
@@ -78,8 +79,9 @@ export PRE_CTS_TCL            = $(PNC_FLOW_DIR)/scripts/cts_pre.tcl
 export POST_CTS_TCL           = $(PNC_FLOW_DIR)/scripts/cts_post.tcl
 
 # routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PNC_FLOW_DIR)/scripts/grt_pre.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PNC_FLOW_DIR)/scripts/final_pre.tcl

@@ -15,10 +15,15 @@ FLOW_RTL_FILES = $(filter-out %/pnc_clock_gate.sv,$(sort $(wildcard $(FLOW_RTL)/
 FLOW_ORFS = OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(FLOW_WORK) RTL_DIR=$(FLOW_RTL) \
 	NUM_CORES=$(FLOW_THREADS)
+FLOW_UNITS    = $(FLOW_WORK)/units
+FLOW_UNITS_RESULTS = $(FLOW_UNITS)/results/asap7/kromeriz_pnc/base
+
+PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
+
 FLOW_STAGE = python3 $(FLOW_ROOT)/scripts/flow_stage.py --work $(FLOW_WORK) \
 	--config $(FLOW_SOURCE)/config.mk --setting "$(FLOW_RTL) $(FLOW_HOME)"
 
-.PHONY: synth floorplan place cts route final flow-ci flow-checks flow-units flow-report
+.PHONY: synth floorplan place cts grt route final flow-ci flow-checks flow-units flow-report print-placed-odb
 
 synth:
 	$(FLOW_STAGE) yosys \
@@ -39,7 +44,7 @@ floorplan: synth
 
 place: floorplan
 	$(FLOW_STAGE) place --after floorplan \
-		--inputs $(FLOW_SCRIPTS)/scan_stitch.tcl \
+		--inputs $(FLOW_SCRIPTS)/scan_stitch.tcl $(FLOW_SCRIPTS)/place_repair.tcl \
 		--outputs $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc \
 		--run "$(FLOW_ORFS) do-place"
 
@@ -50,10 +55,16 @@ cts: place
 		--outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 		--run "$(FLOW_ORFS) do-cts"
 
-route: cts
-	$(FLOW_STAGE) route --after cts \
+grt: cts
+	$(FLOW_STAGE) grt --after cts \
+		--inputs $(FLOW_SCRIPTS)/grt_pre.tcl \
+		--outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
+		--run "$(FLOW_ORFS) do-5_1_grt"
+
+route: grt
+	$(FLOW_STAGE) route --after grt \
 		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-		--run "$(FLOW_ORFS) do-route"
+		--run "$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
 
 final: route
 	$(FLOW_STAGE) final --after route \
@@ -67,10 +78,10 @@ define FLOW_CHECKS
 	@mkdir -p $(FLOW_REPORTS)
 	for mode in flow func shift; do \
 		$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/placed_checks.tcl RUN_LOG_NAME_STEM=placed_checks_$$mode \
-			PNC_MODE=$$mode PNC_ODB=$(FLOW_RESULTS)/3_place.odb || exit 1; \
+			PNC_MODE=$$mode PNC_ODB=$(PLACED_ODB) || exit 1; \
 		python3 $(FLOW_ROOT)/scripts/check_sta_log.py $(FLOW_LOGS)/placed_checks_$$mode.log || exit 1; \
 	done
-	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb \
+	python3 $(FLOW_ROOT)/scripts/check_floorplan.py --odb $(PLACED_ODB) \
 		> $(FLOW_REPORTS)/check_floorplan.txt; status=$$?; cat $(FLOW_REPORTS)/check_floorplan.txt; exit $$status
 endef
 
@@ -79,18 +90,38 @@ flow-checks:
 
 flow-ci: place
 	$(FLOW_CHECKS)
+	$(FLOW_REPORT)
 
-# cells and area per unit, from a hierarchical mapping of the RTL
-flow-units:
+# cells and area per unit, from the same synthesis with the hierarchy kept
+flow-units: synth
 	@mkdir -p $(FLOW_REPORTS)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 UNIT_REPORT=$(FLOW_REPORTS)/unit_stat.txt \
-	UNIT_FILES="$(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v" \
-		yosys -q -c $(FLOW_SCRIPTS)/unit_stat.tcl
+	$(FLOW_STAGE) units \
+		--inputs $(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v \
+		--outputs $(FLOW_UNITS_RESULTS)/1_2_yosys.v \
+		--run "rm -f $(FLOW_UNITS_RESULTS)/clock_period.txt && \
+			$(FLOW_ORFS) WORK_HOME=$(FLOW_UNITS) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+				$(FLOW_UNITS_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys"
+	$(FLOW_ORFS) WORK_HOME=$(FLOW_UNITS) run-yosys RUN_YOSYS_ARGS='-q -c $(FLOW_SCRIPTS)/unit_stat.tcl' \
+		UNIT_NETLIST=$(FLOW_UNITS_RESULTS)/1_2_yosys.v UNIT_JSON=$(FLOW_UNITS)/unit_stat.json
+	$(FLOW_ORFS) WORK_HOME=$(FLOW_UNITS) run-yosys RUN_YOSYS_ARGS='-q -c $(FLOW_SCRIPTS)/unit_stat.tcl' \
+		UNIT_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v UNIT_JSON=$(FLOW_UNITS)/flat_stat.json
+	python3 $(FLOW_ROOT)/scripts/unit_figures.py $(FLOW_UNITS)/unit_stat.json $(FLOW_UNITS)/flat_stat.json \
+		> $(FLOW_REPORTS)/units.txt
+	cat $(FLOW_REPORTS)/units.txt
+
+print-placed-odb:
+	@echo $(PLACED_ODB)
 
 # placement figures, worst paths and picture
-flow-report:
+define FLOW_REPORT
 	@mkdir -p $(FLOW_REPORTS)
 	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/place_report.tcl RUN_LOG_NAME_STEM=place_report \
-		PNC_ODB=$(FLOW_RESULTS)/3_place.odb PNC_REPORT=$(FLOW_REPORTS)/place.txt
-	QT_QPA_PLATFORM=offscreen PNC_ODB=$(FLOW_RESULTS)/3_place.odb PNC_PICTURE=$(FLOW_REPORTS)/place.png \
-		openroad -gui -no_init -no_splash -exit $(FLOW_SCRIPTS)/place_picture.tcl
+		PNC_ODB=$(PLACED_ODB) PNC_REPORT=$(FLOW_REPORTS)/place.txt
+	QT_QPA_PLATFORM=offscreen PNC_ODB=$(PLACED_ODB) PNC_PICTURE=$(FLOW_REPORTS)/place.png \
+		openroad -gui -no_init -no_splash -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/place_picture.tcl
+	test -s $(FLOW_REPORTS)/place.png
+	cat $(FLOW_REPORTS)/place.txt
+endef
+
+flow-report:
+	$(FLOW_REPORT)

@@ -14,10 +14,12 @@ import sys
 
 SECTIONS = {
     "yosys": "synthesis",
+    "units": "synthesis",
     "synth": None,
     "floorplan": "floorplan",
     "place": "placement",
     "cts": "clock tree",
+    "grt": "routing",
     "route": "routing",
     "final": "final",
 }

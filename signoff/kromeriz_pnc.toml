@@ -38,6 +38,13 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# every other port in shift mode, driven and strobed by the tester
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # neighbours' drivers and loads
 [[timing.port]]
 name = ["*"]

@@ -1,6 +1,6 @@
 # Units are ps and fF. SIGNOFF_MODE selects func or shift. Without it the
-# flow's own mode applies: func clocks with scan_en and test_mode left free,
-# so that both capture and shift paths are optimized.
+# flow's own mode applies: func clocks with scan_en left free, so that both
+# capture and shift paths are optimized.
 if {![info exists SIGNOFF_MODE]} {
     set SIGNOFF_MODE flow
 }
@@ -34,6 +34,10 @@ if {$SIGNOFF_MODE eq "func"} {
     set_case_analysis 1 [get_ports scan_en]
     # test_mode is held high by the tester for the whole test
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # The test-mode reset bypass and the scan port gates are timed in
+    # sign-off's shift mode, so the flow holds test_mode low.
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # drivers and loads
@@ -80,36 +84,45 @@ set_input_delay {*}$fabric -min 0 $ahb_inputs
 set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
+# functional ports in shift mode
+# The tester drives and strobes every port at the 10 ns shift clock, so its
+# 2 ns budget replaces the neighbours' budgets.
+if {$SIGNOFF_MODE eq "shift"} {
+    set core_inputs [get_ports {fft0_valid fft0_first fft0_symbol[*] fft0_re[*] fft0_im[*]
+                                fft1_valid fft1_first fft1_symbol[*] fft1_re[*] fft1_im[*]
+                                est_valid est_last est_data[*] dm_ready}]
+    set core_outputs [get_ports {fft0_ready fft1_ready est_ready dm_valid dm_first dm_last dm_data[*]}]
+    set_input_delay {*}$core -max 2000 $core_inputs
+    set_output_delay {*}$core -max 2000 $core_outputs
+    set_input_delay {*}$fabric -max 2000 $ahb_inputs
+    set_output_delay {*}$fabric -max 2000 $ahb_outputs
+}
+
 # scan
 # Chains 0 to 6 hold the core flops and chain 7 the fabric flops, as the
 # stitching orders them, so each chain's ports are timed on its own clock.
-set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core -max 2000 $core_scan
-set_input_delay {*}$core -min 0 $core_scan
-set_output_delay {*}$core -max 2000 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[7]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[7]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+# In functional mode test_mode holds the port gates shut and the ports carry
+# no paths.
 if {$SIGNOFF_MODE ne "func"} {
+    set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}$core -max 2000 $core_scan
+    set_input_delay {*}$core -min 0 $core_scan
+    set_output_delay {*}$core -max 2000 $core_scan_out
+    set_output_delay {*}$core -min 0 $core_scan_out
+    set_input_delay {*}$fabric -max 2000 [get_ports {scan_in[7]}]
+    set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+    set_output_delay {*}$fabric -max 2000 [get_ports {scan_out[7]}]
+    set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
     set_input_delay {*}$core -max 2000 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 }
 if {$SIGNOFF_MODE eq "flow"} {
-    # Scan ports only change at the 10 ns shift clock, so the flow gives
-    # their paths eleven core cycles and keeps the hold check at the
-    # launch edge.
-    set_multicycle_path -setup 11 -from [get_ports {scan_in[*]}]
-    set_multicycle_path -hold 10 -from [get_ports {scan_in[*]}]
-    set_multicycle_path -setup 11 -to [get_ports {scan_out[*]}]
-    set_multicycle_path -hold 10 -to [get_ports {scan_out[*]}]
-    # scan_en and test_mode reach both clock domains. They are held still
-    # around capture and change only at the shift clock, so their paths are
-    # bounded to the shift period less the port budget instead of meeting
-    # the core period or the crossing bound.
-    set_max_delay -ignore_clock_latency 8000 -from [get_ports {scan_en test_mode}]
+    # scan_en reaches both clock domains. It is held still around capture
+    # and changes only at the shift clock, so its paths are bounded to the
+    # shift period less the port budget instead of meeting the core period
+    # or the crossing bound. Its hold checks stay for the shift paths.
+    set_max_delay -ignore_clock_latency 8000 -from [get_ports scan_en]
 }
 
 # core reset

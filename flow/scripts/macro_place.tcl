@@ -56,10 +56,13 @@ foreach layer {0 1} {
         set east_x [snap [expr {$x + $bank_width + $channel}]]
         place_macro -macro_name [$west getName] -location [list $west_x $y] -orientation R180
         place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation MX
-        # the channel holds pin escapes and no logic
+        # The channel is kept free of logic by a soft blockage, so that
+        # global placement leaves it to the pin escapes while legalization
+        # can still put the repair buffers of the macro nets there.
         set channel_x0 [expr {$west_x + $bank_width}]
-        odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] [expr {round($y * $dbu)}] \
-            [expr {round($east_x * $dbu)}] [$core yMax]
+        set blockage [odb::dbBlockage_create $block [expr {round($channel_x0 * $dbu)}] \
+            [expr {round($y * $dbu)}] [expr {round($east_x * $dbu)}] [$core yMax]]
+        $blockage setSoft
         set x [expr {$x + $pair_width}]
         if {$slot == 0} {
             odb::dbBlockage_create $block [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \

@@ -51,7 +51,33 @@ puts $report [format "utilization %.2f%% (cells, taps and macros over the core)"
     [expr {100.0 * $all_area / $core_area}]]
 puts $report [format "setup wns %.1f ps, tns %.1f ps (slow corner)" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-puts $report [format "hold wns %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set hold_end [lindex [find_timing_paths -path_delay min -corner fast -group_path_count 1] 0]
+puts $report [format "hold wns %.1f ps (fast corner, ideal clocks)" [sta::time_sta_ui [$hold_end slack]]]
+
+# worst setup endpoints with their unit and logic depth
+puts $report ""
+puts $report [format "%9s %6s  %-28s %s" "slack ps" "levels" "unit" "endpoint (from)"]
+set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 25 \
+                   -endpoint_path_count 1 -sort_by_slack]
+foreach path_end [lrange $path_ends 0 24] {
+    set levels 0
+    foreach pin [[$path_end path] pins] {
+        if {[sta::is_clock_src $pin]} {
+            continue
+        }
+        set start [get_full_name $pin]
+        if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"} {
+            incr levels
+        }
+    }
+    set end [get_full_name [$path_end pin]]
+    set unit [regsub {\.[^.]*$} [regsub {/[^/]*$} $end ""] ""]
+    if {$unit eq [regsub {/[^/]*$} $end ""]} {
+        set unit top
+    }
+    puts $report [format "%9.1f %6d  %-28s %s (%s)" [sta::time_sta_ui [$path_end slack]] \
+        [expr {max($levels - 1, 0)}] $unit $end $start]
+}
 close $report
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -corner slow \

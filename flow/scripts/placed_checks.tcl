@@ -31,15 +31,17 @@ set block [ord::get_db_block]
 set failures 0
 
 # placement
-set violations [check_placement -verbose]
-puts "placement: $violations violations"
-if {$violations} {
+# check_placement returns nothing and raises an error on a violation.
+if {[catch {check_placement -verbose} message]} {
+    puts "placement: $message"
     incr failures
+} else {
+    puts "placement: legal"
 }
 
 # macros
 set die [$block getDieArea]
-set grid [expr {round([[ord::get_db] getTech] getManufacturingGrid)}]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
 set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
