@@ -42,3 +42,14 @@ record in this folder.
      - 60,905
      - 8,628
      - place-2.rst
+   * - place-3
+     - 2be60d5
+     - detailed placement (CI)
+     - +30.4
+     - 0.0
+     - -11.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 61,528
+     - 8,719
+     - place-3.rst

@@ -8,8 +8,11 @@ through a three-tap circular deconvolution towards the demapper. It is one
 flat ASAP7 hard macro at 1.125 GHz, built with OpenROAD-flow-scripts and the
 project's own floorplan, grid, scan, clock-tree and repair hooks.
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-placement are in. Routing, GDS and a whole sign-off run are not done yet.
+The block is **not signed off**. The specification, the reference model, the
+RTL at full size, the testbench and the flow through placement are in, and
+placement meets the core clock at SS. The clock tree, routing, GDS, the
+hand-off views and a whole sign-off run are not done yet, and the RTL is not
+frozen. Every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -17,16 +20,18 @@ placement are in. Routing, GDS and a whole sign-off run are not done yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with OCV | 889 ps | +3.0 ps WNS after detailed placement | place-2 |
-| Fabric clock, SS with OCV | 2.5 ns | met after detailed placement (the worst path is on `clk`) | place-2 |
-| Hold at FF | 0 ps | -11.5 ps with ideal clocks, before the tree | place-2 |
+| Core clock, SS with OCV | 889 ps | +30.4 ps WNS after detailed placement | place-3 |
+| Fabric clock, SS with OCV | 2.5 ns | met after detailed placement (the worst path is on `clk`) | place-3 |
+| Hold at FF | 0 ps | -11.5 ps with ideal clocks, repaired after the tree | place-3 |
 | Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | bench, `+test=workload` |
-| Sweep rate at 75% ready | equal to the ready share | 75% at 75% | bench, `+test=backpressure` |
-| Outline | 1.3 to 1, long edge south | 300.510 x 231.120 um core (1.300) | place-2 |
-| Starting utilization | 53% | 52.89% at floorplan | place-2 |
-| Placed cells | about 50,000 | 60,905 and 8,900 taps, one lane | place-2 |
-| SLVT share | at most 32% | 13.7% after placement | place-2 |
-| Scan chains | 8, at most 1,500 flops | 1,219 at most, all shifted intact | place-2 |
+| Sweep rate at 75% ready | equal to the ready share | 75% at 75%, every subcarrier once | bench, `+test=backpressure` |
+| Outline | 1.3 to 1, long edge south | 300.834 x 231.390 um core (1.300) | place-3 |
+| Starting utilization | 53% | 52.88% at floorplan | place-3 |
+| Placed cells | about 50,000 | 61,528 and 8,908 taps, one lane | place-3 |
+| SLVT share | at most 32% | 13.7% after placement | place-3 |
+| Scan chains | 8, at most 1,500 flops | 1,233 at most, all shifted intact | place-3 |
+| Coverage | 90% lines and branches | 98.1% and 96.6% | bench |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | bench |
 | Static IR drop | 2% per rail | not run | |
 | Signal layers | M2 to M7 | set in the flow, not routed | |
 | DRC, LVS | no error beyond a stock block's | not run | |
