@@ -5,10 +5,10 @@ read_db $::env(PNC_ODB)
 
 # functional constraints, without the neighbours' drivers
 # A driving cell on the clock port would be counted into every arc of the
-# timing model, so the views are written without set_driving_cell.
+# timing model, so an ideal input transition replaces the SDC's drivers.
 set ::SIGNOFF_MODE func
-set ::PNC_NO_DRIVERS 1
 read_sdc $::env(PNC_SDC_FILE)
+set_input_transition 0 [all_inputs]
 
 # parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
