@@ -34,6 +34,7 @@ xprop:
 include flow/flow.mk
 include scripts/scan.mk
 include flow/views/views.mk
+include scripts/targets.mk
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
@@ -49,4 +50,5 @@ signoff: final
 	bash tests/xprop/run.sh
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) check-targets
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/kromeriz_pnc
