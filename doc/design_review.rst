@@ -170,3 +170,43 @@ Second review
      - The rule is removed. The reset clears the word count, and the
        128-word check rejects the tail of a cut load.
      - ``estimates``: the first complete load after a reset is used.
+
+Found in verification
+---------------------
+
+These faults were found by the testbench after the RTL was written. Each
+fix changed the plan, and the changed part was worked through again against
+the cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V-1
+     - A configuration committed while the core is in reset is dropped when
+       the commit lands between two resends, and ``CTRL.COMMIT`` reads 0, so
+       software cannot see it.
+     - high
+     - Four-phase crossings with a reset on each side, and a commit written
+       while the crossing is busy is held until it is free.
+     - ``core_reset``, commits at four ``hclk`` phases
+   * - V-2
+     - The crossings' request toggles had no reset, so a four-state
+       simulation kept ``fftN_ready`` and ``est_ready`` at X after reset.
+     - medium
+     - Every handshake flop resets with its own domain. The holding registers
+       still have none.
+     - tests/xprop
+   * - V-3
+     - With ready held low over the last beats for longer than a refill and
+       a solve, the next symbol's solve replaced the slot's taps before the
+       last output took them, so out(3167) was wrong.
+     - high
+     - Each lane keeps a third tap set and moves a slot's old taps there when
+       they are replaced while that slot's symbol is still being output.
+     - ``slot_release`` with 9 held beats
