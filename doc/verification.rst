@@ -62,8 +62,8 @@ and that an output holds while it is not accepted.
        off while both halves are in use
      - DR-8, R2-3, R2-4, R2-5
    * - ``identity``
-     - zero chunks, a singular Gram matrix, no estimate, chunk starts out of
-       range
+     - zero chunks, a singular Gram matrix, a zero diagonal, no estimate,
+       chunk starts out of range, every chunk out of range
      - DR-9
    * - ``saturation``
      - outputs saturated to 12 bits and ``STATUS.SATURATION``
@@ -78,7 +78,9 @@ and that an output holds while it is not accepted.
      - DR-4
    * - ``realign``
      - layer skew, a core reset with the layers at different symbols, a
-       layer that skips a symbol, an FFT framing error
+       layer that skips a symbol, an FFT framing error, stray subcarriers on
+       one layer, a newer symbol starting at the other layer's held or moving
+       last subcarrier
      - R2-1
    * - ``stress``
      - full-scale random samples and estimate words
@@ -110,8 +112,8 @@ Other checks of the project
 Coverage and mutants
 --------------------
 
-All twelve runs together reach 98.1% of the RTL's lines (1,475 of 1,503) and
-96.6% of its branches (540 of 559), against 90% each. Of the mutants that
+All twelve runs together reach 98.1% of the RTL's lines (1,473 of 1,501) and
+96.8% of its branches (541 of 559), against 90% each. Of the mutants that
 sign-off draws with its default seed, 29 of 30 are caught over all modules
 and 17 of 20 in control logic, against bars of 26 and 14. Four survive, and
 each was worked through by hand. None changes an output that the interface
@@ -140,12 +142,31 @@ defines, and the sign-off proof timed out on all four, so they stay listed.
      - the flipped bit also feeds its hold path, so it flips on every held
        cycle, and the register is read exactly two cycles after it is loaded
 
-A draw with ``--seed 2`` caught 26 of 30 and 17 of 20, with survivors in
-``pnc_solver.sv`` (a carry-save bit), ``pnc_ingress.sv`` (``sample_stray``
-stuck at 0), ``pnc_gram.sv`` (``solver_busy`` inverted in ``layer_ok``,
-``scan_ok[0]`` stuck at 1), ``pnc_slot_ctrl.sv`` (``event_valid[1]`` stuck at
-1), ``pnc_sweep_ctrl.sv`` (``even_en`` stuck at 1) and ``pnc_solver.sv``
-(``diag_or == 0`` stuck at 1). They have not been analysed yet.
+A draw with ``--seed 2`` catches 30 of 30 and 17 of 20. Three of its
+mutants first survived and were answered by new checks (a stray subcarrier
+on one layer alone, every chunk out of range, a newer symbol at the other
+layer's held last subcarrier). Three survive, and none changes a defined
+output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no defined output changes
+   * - ``pnc_sweep_ctrl.sv``: ``even_en`` stuck at 1
+     - it adds even-bank reads while the sweep is idle, which change
+       ``dm_data`` only in a cycle where ``dm_valid`` is low
+   * - ``pnc_gram.sv``: ``scan_ok[0]`` stuck at 1 for ``found_chunk``
+     - the wrong chunk reaches the read addresses only while their enables
+       are low, and a counted chunk always overwrites it before use
+   * - ``pnc_solver.sv``: ``diag_or == 0`` stuck at 1 for ``norm_feed``
+     - after a zero diagonal, the next solve writes two entries two cycles
+       early with the same values
+
+The branch of the Gram accumulator that waits for a busy solver is never
+reached. Slots fill at least 3,168 cycles apart and the taps are ready within
+2,048, so it may be unreachable.
 
 The run ``slot_release`` found that a symbol's last output could take the
 taps of the next symbol in the same slot when the demapper held ready low for

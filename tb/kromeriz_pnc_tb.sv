@@ -366,7 +366,9 @@ module kromeriz_pnc_tb;
   int fft_segs_done[2] = '{0, 0};
   int fft_segs_pushed[2] = '{0, 0};
   longint fft_first_xfer_cyc[2] = '{0, 0};
+  longint fft_last_xfer_cyc[2] = '{0, 0};
   int fft_gap_pct = 0;
+  bit fft_quiet[2] = '{0, 0};
 
   // estimate driver
   typedef struct {
@@ -374,6 +376,7 @@ module kromeriz_pnc_tb;
     int count;
     int last_at;
     bit complete;
+    bit zero;
   } est_seg_t;
 
   est_seg_t est_q[$];
@@ -431,6 +434,7 @@ module kromeriz_pnc_tb;
         fft_firsts[layer]++;
         fft_first_xfer_cyc[layer] = cyc;
       end
+      if (fft_q[layer][0].start + fft_pos[layer] == SC - 1) fft_last_xfer_cyc[layer] = cyc;
       fft_pos[layer]++;
       if (fft_pos[layer] >= fft_q[layer][0].count) begin
         void'(fft_q[layer].pop_front());
@@ -457,7 +461,7 @@ module kromeriz_pnc_tb;
     end else if (!offer) begin
       logic [31:0] junk = rand32();
       fft_valid[layer] = 0;
-      fft_first[layer] = junk[31];
+      fft_first[layer] = junk[31] & ~fft_quiet[layer];
       fft_symbol[layer] = junk[27:24];
       fft_re[layer] = junk[11:0];
       fft_im[layer] = junk[23:12];
@@ -485,7 +489,7 @@ module kromeriz_pnc_tb;
       est_seg_t seg = est_q[0];
       est_valid = 1;
       est_last = est_pos == seg.last_at;
-      est_data = est_mem[(seg.c * MAXLOAD + seg.load) * 128 + est_pos % 128];
+      est_data = seg.zero ? '0 : est_mem[(seg.c * MAXLOAD + seg.load) * 128 + est_pos % 128];
     end else if (!offer) begin
       est_valid = 0;
       est_last = rand32() % 2 == 1;
@@ -793,13 +797,14 @@ module kromeriz_pnc_tb;
 
   // stimulus helpers
 
-  task automatic push_est(int c, int load, int count, int last_at);
+  task automatic push_est(int c, int load, int count, int last_at, bit zero = 0);
     est_seg_t seg;
     seg.c = c;
     seg.load = load;
     seg.count = count;
     seg.last_at = last_at;
     seg.complete = count == 128 && last_at == 127;
+    seg.zero = zero;
     est_q.push_back(seg);
     est_segs_pushed++;
   endtask
@@ -815,8 +820,8 @@ module kromeriz_pnc_tb;
     end
   endtask
 
-  task automatic send_load(int c, int load);
-    push_est(c, load, 128, 127);
+  task automatic send_load(int c, int load, bit zero = 0);
+    push_est(c, load, 128, 127, zero);
     wait_est_idle($sformatf("load %0d of %s", load, case_name[c]));
     bound_key = (c * 16 + load) * 16 + committed_key;
   endtask
@@ -1435,11 +1440,48 @@ module kromeriz_pnc_tb;
     need_case(NOEST);
     need_case(SINGULAR);
     need_case(RANGE);
+    need_case(NOMINAL);
     init();
     run_case(NOEST, 1);
     run_case(SINGULAR, 1);
+    zero_diagonal();
     run_case(RANGE, 1);
+    chunks_all_skipped();
     check_symbol_count("identity");
+  endtask
+
+  // all-zero estimate words and no loading leave a zero diagonal
+  task automatic zero_diagonal();
+    write_config(NOMINAL, 0);
+    ahb_write(A_LOADING, 0);
+    commit();
+    committed_key = -3;
+    send_load(NOMINAL, 0, 1);
+    send_symbol(NOMINAL, 2, take_number());
+    expect_symbol(NOMINAL, 2, 1);
+    wait_outputs("zero diagonal");
+    check_status(7'b1 << SINGULAR_BIT, "zero diagonal");
+    clear_status();
+  endtask
+
+  // every chunk within the counts starts above 3164, so none is accumulated
+  task automatic chunks_all_skipped();
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(1, A_LOADING, 32'h0000_0400));
+    ahb_ops.push_back(ahb_op(1, A_COUNT, 32'h0000_1002));
+    for (int i = 0; i < 16; i++) begin
+      ahb_ops.push_back(ahb_op(1, A_START0 + 12'(4 * i), i == 0 ? 32'h0FFF : i == 1 ? 32'd3165 : 32'd0));
+      ahb_ops.push_back(ahb_op(1, A_START1 + 12'(4 * i), 32'(3165 + 61 * i)));
+    end
+    ahb_run();
+    commit();
+    committed_key = -2;
+    send_load(NOMINAL, 0);
+    send_symbol(NOMINAL, 1, take_number());
+    expect_symbol(NOMINAL, 1, 1);
+    wait_outputs("chunks all out of range");
+    check_status((7'b1 << SINGULAR_BIT) | (7'b1 << CHUNK_RANGE_BIT), "chunks all out of range");
+    clear_status();
   endtask
 
   task automatic test_saturation();
@@ -1560,6 +1602,14 @@ module kromeriz_pnc_tb;
     check_status(case_status(NOMINAL), "skewed layers");
     clear_status();
 
+    // stray subcarriers on each layer alone
+    for (int layer = 0; layer < 2; layer++) begin
+      push_fft(layer, NOMINAL, 1, 100 + 7 * layer, 4, 0, 0);
+      wait_fft_idle("stray subcarriers");
+      check_status(7'b1 << FFT_FRAMING_BIT, $sformatf("stray subcarriers on layer %0d", layer));
+      clear_status();
+    end
+
     // framing: a stray subcarrier, then a first in mid-symbol on layer 1
     n = take_number();
     push_fft(0, NOMINAL, 1, 100, 4, 0, 0);
@@ -1576,6 +1626,55 @@ module kromeriz_pnc_tb;
 
     skipped_symbol(0);
     skipped_symbol(1);
+
+    newer_meets_last(1, 1);
+    newer_meets_last(0, 1);
+    newer_meets_last(1, 0);
+    wait_outputs("newer symbols at a last subcarrier");
+    check_symbol_count("newer symbols at a last subcarrier");
+  endtask
+
+  // The leading layer has all but its last subcarrier of symbol n in the slot when the other layer
+  // starts n+1 there. Paused, the last one waits at the port; otherwise it transfers on the edge of
+  // the other layer's first. Either way symbol n is dropped and both layers meet at n+1.
+  task automatic newer_meets_last(int lead, bit paused);
+    int late = 1 - lead;
+    int n = next_number;
+    longint lead_base = fft_total[lead] + longint'(pending_subcarriers(lead));
+    longint late_base = fft_total[late] + longint'(pending_subcarriers(late));
+    longint late_start;
+    longint limit = cyc + 40000;
+    string what = $sformatf("layer %0d starts a newer symbol at the %s last subcarrier of layer %0d",
+                            late, paused ? "held" : "moving", lead);
+    for (int i = 0; i < 2; i++) void'(take_number());
+
+    // the bench steps layer 0 first, so layer 0 sees the count of layer 1 one cycle later
+    late_start = lead_base + SC - 1 - longint'(!paused && late == 0);
+    if (paused) begin
+      push_fft(lead, NOMINAL, n % 4, 0, SC - 1, 1, n);
+      push_fft(lead, NOMINAL, n % 4, SC - 1, 1, 0, 0, 0, late_base + 20);
+    end else begin
+      push_fft(lead, NOMINAL, n % 4, 0, SC, 1, n);
+    end
+    push_fft(late, NOMINAL, (n + 1) % 4, 0, SC, 1, (n + 1) % 16, 0, late_start);
+    push_fft(lead, NOMINAL, (n + 1) % 4, 0, SC, 1, (n + 1) % 16);
+    expect_symbol(NOMINAL, (n + 1) % 4);
+
+    // an idle port that raises first would hide a held last subcarrier
+    fft_quiet[lead] = 1;
+    while (fft_firsts[late] < fft_firsts_pushed[late]) begin
+      if (cyc > limit) begin
+        fail($sformatf("%s: symbol never started, fft_ready=%b", what, fft_ready));
+        finish_run();
+      end
+      @(negedge clk);
+    end
+    if (paused ? fft_total[lead] != lead_base + SC - 1 : fft_first_xfer_cyc[late] != fft_last_xfer_cyc[lead])
+      fail($sformatf("%s: bench timing missed, layer %0d at %0d of %0d", what, lead,
+                     fft_total[lead] - lead_base, SC));
+    fft_quiet[lead] = 0;
+    check_status(case_status(NOMINAL) | (7'b1 << LAYER_ALIGN_BIT), what);
+    clear_status();
   endtask
 
   // the lagging layer skips a symbol while the leading one writes the next slot: the leading layer's
