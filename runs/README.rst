@@ -53,3 +53,14 @@ record in this folder.
      - 61,528
      - 8,719
      - place-3.rst
+   * - route-1
+     - 2be60d5
+     - detailed route, first pass
+     - +2.73 (global route)
+     - 0.0
+     - +12.54 (clock tree)
+     - 0
+     - 13,779 after pass 1, not finished
+     - 70,596
+     - 9,830
+     - route-1.rst

@@ -10,9 +10,10 @@ project's own floorplan, grid, scan, clock-tree and repair hooks.
 
 The block is **not signed off**. The specification, the reference model, the
 RTL at full size, the testbench and the flow through placement are in, and
-placement meets the core clock at SS. The clock tree, routing, GDS, the
-hand-off views and a whole sign-off run are not done yet, and the RTL is not
-frozen. Every open item stands in `signoff/pending`.
+placement meets the core clock at SS. The clock tree and global route
+meet setup and hold at their stages, but detailed routing has not converged,
+so there is no GDS, no hand-off view and no whole sign-off run yet, and the RTL
+is not frozen. Every open item stands in `signoff/pending`.
 
 ## Targets
 
@@ -22,7 +23,7 @@ frozen. Every open item stands in `signoff/pending`.
 |---|---|---|---|
 | Core clock, SS with OCV | 889 ps | +30.4 ps WNS after detailed placement | place-3 |
 | Fabric clock, SS with OCV | 2.5 ns | met after detailed placement (the worst path is on `clk`) | place-3 |
-| Hold at FF | 0 ps | -11.5 ps with ideal clocks, repaired after the tree | place-3 |
+| Hold at FF | 0 ps | +12.54 ps after the tree, repaired again at global route | route-1 |
 | Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | bench, `+test=workload` |
 | Sweep rate at 75% ready | equal to the ready share | 75% at 75%, every subcarrier once | bench, `+test=backpressure` |
 | Outline | 1.3 to 1, long edge south | 300.834 x 231.390 um core (1.300) | place-3 |
@@ -33,8 +34,9 @@ frozen. Every open item stands in `signoff/pending`.
 | Coverage | 90% lines and branches | 98.1% and 96.6% | bench |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | bench |
 | Static IR drop | 2% per rail | not run | |
-| Signal layers | M2 to M7 | set in the flow, not routed | |
-| DRC, LVS | no error beyond a stock block's | not run | |
+| Signal layers | M2 to M7 | global route uses M2 to M7 only, 0 overflow | route-1 |
+| Port registers | within 30 ps of mean clock arrival | 38 of 252 `clk` registers off, worst +47.2 ps | route-1 |
+| DRC, LVS | no error beyond a stock block's | not run; detailed route left 13,779 violations after its first pass and was stopped | route-1 |
 
 Figures name the run in `runs/` that produced them, and each run names its
 RTL commit. Open misses are listed in `signoff/pending`.
