@@ -108,10 +108,10 @@ Other checks of the project
      - ``scripts/check_floorplan.py``
      - utilization, outline, keep-outs, pin sides and order, macro
        orientation, chains, routing layers
-   * - SLVT share, port-register arrival, signal layers
+   * - SLVT share, signal layers
      - ``make check-targets``
-     - SLVT at most 32% of cells, port registers within 30 ps of their
-       clock's mean arrival, signal wires on M2 to M7 only
+     - SLVT at most 32% of cells, signal wires, vias and pins on M2 to M7
+       only
 
 Each of these checks has been seen to fail. The scan shift and the
 floorplan check were run on a placed database with one scan link cut by
@@ -119,8 +119,14 @@ floorplan check were run on a placed database with one scan link cut by
 shift stopped with ``chain 2: broken, SI of
 u_est_load.copy_start1[1][33]$_DFFE_PP_ is unconnected`` and ``SCAN FAIL``,
 and the floorplan check failed chain 2 and counted 8,310 of 9,543 flops in
-chains. The target check fails the routed database of run route-2 on its
-port registers (+36.1 ps against 30 ps).
+chains. The target check was run on a copy of the final route-3 database
+written by ``tests/bad/break_targets.py``, with half of the LVT and RVT cells
+swapped to their SLVT twins and an M8 shape added to the ``dm_valid`` pin. It
+failed both items, with an SLVT share of 56.00% against 32% and one signal
+shape on M8/M9 (``dm_valid pin M8``), and ended with ``TARGETS FAIL``. The
+unbroken database passes.
+
+Port-register arrival is held by sign-off's clocks check alone.
 
 Coverage and mutants
 --------------------

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Hold a kromeriz_pnc stage database to the SLVT share, port-register clock arrival and routing layer targets.
+"""Hold a kromeriz_pnc stage database to the SLVT share and routing layer targets.
 
-    python3 scripts/check_targets.py [--odb 6_final.odb] [--report FILE] [--items auto|slvt,clocks,layers]
+    python3 scripts/check_targets.py [--odb 6_final.odb] [--report FILE] [--items auto|slvt,layers]
 
 Without the odb module it runs itself again under 'openroad -python'.
 """
@@ -15,9 +15,9 @@ import threading
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 RESULTS = os.path.join(ROOT, "build/flow/results/asap7/kromeriz_pnc/base")
-ITEMS = ("slvt", "clocks", "layers")
+ITEMS = ("slvt", "layers")
 STAGES = ("synth", "floorplan", "place", "cts", "grt", "route", "final")
-FIRST_STAGE = {"slvt": "synth", "clocks": "cts", "layers": "route"}
+FIRST_STAGE = {"slvt": "synth", "layers": "route"}
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_ONLY_LAYERS = ("M8", "M9")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
@@ -28,16 +28,9 @@ def arguments():
     parser.add_argument("--odb", default=os.path.join(RESULTS, "6_final.odb"))
     parser.add_argument("--report", help="also write the figures to this file")
     parser.add_argument("--items", default="auto",
-                        help="comma list of slvt, clocks, layers; auto judges what the stage has")
+                        help="comma list of slvt, layers; auto judges what the stage has")
     parser.add_argument("--stage", choices=STAGES, help="default: from the database's file name")
-    parser.add_argument("--sdc", default=os.path.join(ROOT, "flow/constraints/kromeriz_pnc.sdc"))
-    parser.add_argument("--mode", default="func")
-    parser.add_argument("--corner", choices=("slow", "fast"), default="slow")
-    parser.add_argument("--spef", help="routed stages: default the .spef beside --odb, else extraction")
-    parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
-    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     parser.add_argument("--slvt-limit", type=float, default=32.0, help="percent of cells")
-    parser.add_argument("--arrival-limit", type=float, default=30.0, help="ps from the clock's mean")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     text = os.environ.get("PNC_TARGETS_ARGS")
@@ -52,16 +45,6 @@ def stage_of(path):
     if major == 5:
         return "grt" if minor == 1 else "route"
     return {1: "synth", 2: "floorplan", 3: "place", 4: "cts", 6: "final"}.get(major)
-
-
-def settings(path):
-    values = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if match:
-                values[match.group(1)] = match.group(2)
-    return values
 
 
 class Report:
@@ -112,10 +95,6 @@ def judge_slvt(report, block, limit):
     report.figure("slvt share %", f"{share:.2f}", f"<= {limit:g}", share <= limit, f"{counts['SLVT']} cells")
 
 
-# The register arrival and port register procedures.
-ARRIVALS_TCL = os.path.join(ROOT, "flow/scripts/clock_arrivals.tcl")
-
-
 def tcl(design, command):
     # evalTclString returns the error text as if it were a result
     status = design.evalTclString(f"catch {{{command}}} ::pnc_result")
@@ -123,139 +102,6 @@ def tcl(design, command):
     if status != "0":
         raise RuntimeError(f"{command.strip().splitlines()[0]}: {result}")
     return result
-
-
-def tcl_list(text):
-    return [line.split() for line in text.splitlines() if line.strip()]
-
-
-def braced(name):
-    return name[1:-1] if name.startswith("{") and name.endswith("}") else name
-
-
-def liberty_files(args, block):
-    # The platform's own file list, joined over its continuation lines, with
-    # each Vt of the flow put in for PLACEHOLDER.
-    platform = os.path.join(args.flow_home, "platforms/asap7")
-    lib_dir = os.path.join(platform, "lib/NLDM")
-    key = {"slow": "WC_NLDM_LIB_FILES_T", "fast": "BC_NLDM_LIB_FILES_T"}[args.corner]
-    with open(os.path.join(platform, "config.mk")) as handle:
-        text = handle.read().replace("\\\n", " ")
-    match = re.search(rf"^export\s+{key}\s*=\s*(.*)$", text, re.MULTILINE)
-    if not match:
-        raise RuntimeError(f"no {key} in {platform}/config.mk")
-    templates = match.group(1).split()
-    tags = [vt[:-2] for vt in settings(args.config).get("ASAP7_USE_VT", "RVT").split()]
-    files = []
-    for tag in tags:
-        for template in templates:
-            path = template.replace("$(LIB_DIR)", lib_dir).replace("PLACEHOLDER", tag)
-            if not os.path.isfile(path):
-                raise RuntimeError(f"missing Liberty: {path}")
-            files.append(path)
-    for master in sorted({inst.getMaster().getName() for inst in block.getInsts() if inst.getMaster().isBlock()}):
-        path = os.path.join(lib_dir, f"{master}.lib")
-        if not os.path.isfile(path):
-            raise RuntimeError(f"no Liberty for macro {master}: {path}")
-        files.append(path)
-    return files
-
-
-def judge_clocks(report, design, block, args, routed):
-    for path in liberty_files(args, block):
-        tcl(design, f"read_liberty {{{path}}}")
-    tcl(design, f"set ::SIGNOFF_MODE {args.mode}")
-    tcl(design, f"read_sdc {{{args.sdc}}}")
-    tcl(design, "set_propagated_clock [all_clocks]")
-    tcl(design, f"source {{{os.path.join(args.flow_home, 'platforms/asap7/setRC.tcl')}}}")
-
-    # parasitics
-    spef = args.spef or os.path.splitext(args.odb)[0] + ".spef"
-    unrouted = []
-    if routed:
-        unrouted = [net.getName() for net in block.getNets()
-                    if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is None
-                    and len(net.getITerms()) + len(net.getBTerms()) > 1]
-    if routed and os.path.isfile(spef):
-        tcl(design, f"read_spef {{{spef}}}")
-        source = f"read from {os.path.basename(spef)}"
-    elif routed:
-        if args.spef:
-            raise RuntimeError(f"missing parasitics: {args.spef}")
-        rules = os.path.join(args.flow_home, "platforms/asap7/rcx_patterns.rules")
-        tcl(design, "define_process_corner -ext_model_index 0 X")
-        tcl(design, f"extract_parasitics -ext_model_file {{{rules}}}")
-        source = "extracted from the routed wires"
-    else:
-        # The tree was built and repaired against M5 clock wires, not the
-        # platform's default clock estimate.
-        tcl(design, "set_wire_rc -clock -layer M5")
-        tcl(design, "estimate_parasitics -placement")
-        source = "placement estimate, clock wires as M5"
-
-    tcl(design, f"source {{{ARRIVALS_TCL}}}")
-    rows = tcl_list(tcl(design, "pnc_register_arrivals"))
-    links = tcl_list(tcl(design, "pnc_port_registers"))
-
-    macros = {inst.getName() for inst in block.getInsts() if inst.getMaster().isBlock()}
-    arrivals = {}
-    unclocked = []
-    for name, clock, _, early, late, count in rows:
-        name = braced(name)
-        if name in macros:
-            continue
-        if early == "-" or late == "-" or count != "1":
-            unclocked.append(name)
-            continue
-        arrivals[name] = (clock, (float(early) + float(late)) / 2)
-
-    report.line()
-    report.line(f"clock arrival: mode {args.mode}, {args.corner} corner, propagated clocks, parasitics {source}")
-    report.line("arrival: active edge at register clock pins, midway between early and late, macros left out")
-    if routed:
-        report.figure("signal nets without wires", len(unrouted), "0", not unrouted, " ".join(unrouted[:3]))
-    report.figure("registers without one clock", len(unclocked), "0", not unclocked,
-                  " ".join(unclocked[:3]))
-    clocks = sorted({clock for clock, _ in arrivals.values()})
-    if not clocks:
-        report.figure("clocked registers", 0, "> 0", False)
-        return
-    means = {}
-    for clock in clocks:
-        times = [time for name_clock, time in arrivals.values() if name_clock == clock]
-        means[clock] = sum(times) / len(times)
-        report.figure(f"{clock} registers", len(times))
-        report.figure(f"{clock} insertion mean ps", f"{means[clock]:.1f}")
-        report.figure(f"{clock} insertion min / max ps", f"{min(times):.1f} / {max(times):.1f}")
-        report.figure(f"{clock} skew ps", f"{max(times) - min(times):.1f}")
-
-    # port registers against their clock's mean
-    ports = {}
-    for direction, port, inst, pin in links:
-        inst = braced(inst)
-        if inst in arrivals or inst in unclocked:
-            ports.setdefault(inst, set()).add((direction, braced(port)))
-    missing = [inst for inst in ports if inst in unclocked]
-    offsets = []
-    for inst in ports:
-        if inst in arrivals:
-            clock, time = arrivals[inst]
-            offsets.append((abs(time - means[clock]), time - means[clock], inst, clock, time))
-    offsets.sort(reverse=True)
-    limit = args.arrival_limit
-    for clock in clocks:
-        mine = [entry for entry in offsets if entry[3] == clock]
-        outside = [entry for entry in mine if entry[0] > limit]
-        worst = f"{mine[0][1]:+.1f}" if mine else "none"
-        report.figure(f"{clock} port registers", len(mine), "", None, f"{len(outside)} outside +-{limit:g} ps")
-        report.figure(f"{clock} worst port register vs mean ps", worst, f"within +-{limit:g}", not outside)
-    report.figure("port registers without a clock", len(missing), "0", not missing, " ".join(missing[:3]))
-    report.line(f"worst port registers (of {len(offsets)}):")
-    report.line(f"  {'clock':6s} {'arrival':>8s} {'vs mean':>8s}  register (port)")
-    for _, delta, inst, clock, time in offsets[:10]:
-        names = sorted(ports[inst])
-        port = f"{names[0][0]} {names[0][1]}" + (f" +{len(names) - 1}" if len(names) > 1 else "")
-        report.line(f"  {clock:6s} {time:8.1f} {delta:+8.1f}  {inst} ({port})")
 
 
 def wire_layers(wire, decoder_class):
@@ -363,10 +209,9 @@ def judge_layers(report, block):
 def run(args, report):
     import openroad
 
-    for path in (args.odb, args.sdc, args.config):
-        if not os.path.isfile(path):
-            report.line(f"missing input: {path}")
-            return 1
+    if not os.path.isfile(args.odb):
+        report.line(f"missing input: {args.odb}")
+        return 1
     stage = args.stage or stage_of(args.odb)
     if stage is None:
         report.line(f"cannot tell the stage of {args.odb}: name it N_*.odb or give --stage")
@@ -405,9 +250,6 @@ def run(args, report):
     if "slvt" in wanted:
         report.line()
         judge_slvt(report, block, args.slvt_limit)
-    routed = reached >= STAGES.index("route")
-    if "clocks" in wanted:
-        judge_clocks(report, design, block, args, routed)
     if "layers" in wanted:
         judge_layers(report, block)
     return 1 if report.failures else 0

@@ -3,7 +3,7 @@ TARGETS_ROOT   := $(abspath $(dir $(TARGETS_SCRIPT))..)
 PYTHON         ?= python3
 TARGETS_ODB    ?= $(or $(FLOW_RESULTS),$(TARGETS_ROOT)/build/flow/results/asap7/kromeriz_pnc/base)/6_final.odb
 TARGETS_REPORT ?= $(or $(FLOW_REPORTS),$(TARGETS_ROOT)/build/flow/reports)/targets.txt
-TARGETS_ITEMS  ?= slvt,clocks,layers
+TARGETS_ITEMS  ?= slvt,layers
 
 .PHONY: check-targets
 
