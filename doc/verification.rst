@@ -126,7 +126,9 @@ failed both items, with an SLVT share of 56.00% against 32% and one signal
 shape on M8/M9 (``dm_valid pin M8``), and ended with ``TARGETS FAIL``. The
 unbroken database passes.
 
-Port-register arrival is held by sign-off's clocks check alone.
+Port-register arrival is held by sign-off's clocks check alone. The clock
+arrival of every tree group, which ``make clock-groups`` reports, is a figure
+for the tree and not a check.
 
 Coverage and mutants
 --------------------

@@ -11,3 +11,26 @@ TARGETS_ITEMS  ?= slvt,layers
 # unless TARGETS_ITEMS=auto, which judges what its stage has.
 check-targets:
 	$(PYTHON) $(TARGETS_SCRIPT) --odb $(TARGETS_ODB) --items $(TARGETS_ITEMS) --report $(TARGETS_REPORT)
+
+CLOCK_GROUPS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_GROUPS_SPEF    ?=
+CLOCK_GROUPS_MODE    ?= func
+CLOCK_GROUPS_REPORT  ?= $(FLOW_REPORTS)/clock_groups.txt
+
+.PHONY: clock-groups
+
+# Each corner runs in a session of its own. A % in CLOCK_GROUPS_SPEF stands
+# for the corner (SS, FF).
+clock-groups:
+	@mkdir -p $(dir $(abspath $(CLOCK_GROUPS_REPORT)))
+	rm -f $(CLOCK_GROUPS_REPORT)
+	for corner in SS FF; do \
+		rm -f $(CLOCK_GROUPS_REPORT).$$corner; \
+		$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/clock_groups.tcl RUN_LOG_NAME_STEM=clock_groups_$$corner \
+			PNC_ODB=$(abspath $(CLOCK_GROUPS_ODB)) PNC_CORNER=$$corner PNC_MODE=$(CLOCK_GROUPS_MODE) \
+			$(if $(CLOCK_GROUPS_SPEF),PNC_SPEF=$(abspath $(CLOCK_GROUPS_SPEF))) \
+			PNC_CLOCK_REPORT=$(abspath $(CLOCK_GROUPS_REPORT)).$$corner || exit 1; \
+		test -s $(CLOCK_GROUPS_REPORT).$$corner || exit 1; \
+	done
+	cat $(CLOCK_GROUPS_REPORT).SS $(CLOCK_GROUPS_REPORT).FF > $(CLOCK_GROUPS_REPORT)
+	cat $(CLOCK_GROUPS_REPORT)

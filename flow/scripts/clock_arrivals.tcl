@@ -1,63 +1,75 @@
-# Clock arrival at register clock pins and the registers on port paths, for
-# scripts/check_targets.py.
-#
-# pnc_register_arrivals: one line per register clock pin with its name, clock,
-# active edge, and early and late arrival of that edge in ps less the edge's
-# own time.
-proc pnc_register_arrivals {} {
-    sta::find_timing
-    set lines {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set name [get_full_name [$pin instance]]
-        set vertex [lindex [$pin vertices] 0]
-        set edge ""
-        set edges [$vertex out_edge_iterator]
-        while {[$edges has_next]} {
-            set timing_edge [$edges next]
-            if {[$timing_edge role] eq "Reg Clk to Q"} {
-                set edge [[lindex [$timing_edge timing_arcs] 0] from_edge_name]
-            }
+# active edge of a clock pin and its early and late arrival in ps, less the
+# edge's own time, or an empty list when the timer has no clock there
+proc pnc_clock_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set edge rise
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+        set timing_edge [$edges next]
+        if {[$timing_edge role] eq "Reg Clk to Q"} {
+            set edge [[lindex [$timing_edge timing_arcs] 0] from_edge_name]
         }
-        $edges finish
-        set clocks [get_property $pin clocks]
-        if {$edge eq "" || [llength $clocks] != 1} {
-            lappend lines [list $name - - - - [llength $clocks]]
-            continue
-        }
-        set clock [lindex $clocks 0]
-        set times {}
-        foreach side {min max} {
-            set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
-            if {$path eq "NULL"} {
-                break
-            }
-            lappend times [expr {([$path arrival] - [$clock time $edge]) * 1e12}]
-        }
-        if {[llength $times] != 2} {
-            lappend lines [list $name [get_name $clock] $edge - - 1]
-            continue
-        }
-        lappend lines [list $name [get_name $clock] $edge {*}$times 1]
     }
-    return [join $lines \n]
+    $edges finish
+
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} {
+        return {}
+    }
+    set clock [lindex $clocks 0]
+    set times {}
+    foreach side {min max} {
+        set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+        if {$path eq "NULL"} {
+            return {}
+        }
+        lappend times [expr {([$path arrival] - [$clock time $edge]) * 1e12}]
+    }
+    return [list [get_name $clock] $edge {*}$times]
 }
 
-# registers reached from each input through logic, and those reaching each output
+# Interfaces by port name. Clock ports are left to the tree, and a port that
+# matches no pattern lands in "other" so that it is still counted.
+set ::pnc_interfaces {
+    fft      {fft0_* fft1_*}
+    estimate {est_*}
+    demapper {dm_*}
+    ahb      {hsel haddr* htrans* hwrite hsize* hwdata* hready hrdata* hreadyout hresp}
+    reset    {rst_n hresetn}
+    test     {scan_* test_mode}
+}
+
+proc pnc_interface {port} {
+    foreach {interface patterns} $::pnc_interfaces {
+        foreach pattern $patterns {
+            if {[string match $pattern $port]} {
+                return $interface
+            }
+        }
+    }
+    return other
+}
+
+# Registers reached from each input and those reaching each output, as
+# {direction interface port instance}. The trace stops at constants, so the
+# mode's case analysis decides which ports carry paths.
 proc pnc_port_registers {} {
-    set lines {}
+    set links {}
     foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
         foreach pin [get_fanout -from $port -endpoints_only -flat] {
             if {![$pin is_top_level_port]} {
-                lappend lines [list in [get_full_name $port] [get_full_name [$pin instance]] [get_name [$pin port]]]
+                lappend links [list in [pnc_interface $name] $name [get_full_name [$pin instance]]]
             }
         }
     }
     foreach port [all_outputs] {
+        set name [get_full_name $port]
         foreach pin [get_fanin -to $port -startpoints_only -flat] {
             if {![$pin is_top_level_port]} {
-                lappend lines [list out [get_full_name $port] [get_full_name [$pin instance]] [get_name [$pin port]]]
+                lappend links [list out [pnc_interface $name] $name [get_full_name [$pin instance]]]
             }
         }
     }
-    return [join $lines \n]
+    return $links
 }
