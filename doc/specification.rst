@@ -581,8 +581,8 @@ Clock tree, power grid and scan
 
 The clock enters at the south-east. The tree is built with the clock wire
 estimate on M5 and large LVT buffers, and the macros' clock pins are hung on
-the register tree after it is built. Registers on port paths stay within
-30 ps of their clock's mean arrival.
+the register tree after it is built. The skew targets of the tree are
+derived under Clock skew below.
 
 Signals route on M2 to M7. M8 and M9 carry only the power grid, and the
 block's supply pins are M9 straps. The grid runs M1 and M2 rails, M5 straps
@@ -600,3 +600,123 @@ gates with ``test_mode``, so they are quiet in functional mode. Clock gates
 take ``scan_en`` as their test enable. The flow's SDC leaves ``scan_en`` free,
 because OpenSTA passes no edge through an ASAP7 clock gate whose test enable
 is held high, and the sign-off modes hold it by case analysis.
+
+Clock skew
+~~~~~~~~~~
+
+The shortest paths of the block are the scan links, where the QN pin of one
+``SDFHx1_ASAP7_75t_L`` drives the SI pin of the next flop of its chain with
+no logic between. Their hold check sets the skew that the tree may leave
+between flops that a chain links. The fast corner binds, because the
+clock-to-output delay shrinks there while the hold uncertainty does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - FF
+     - SS
+   * - clock-to-QN, 20 ps clock slew, 1.44 / 2.88 / 5.76 fF
+     - 32.6 / 37.5 / 45.2 ps
+     - 62.3 / 72.3 / 87.5 ps
+   * - SI hold time, 20 ps clock slew
+     - 7 ps
+     - 11 ps
+   * - D hold time, 20 ps clock slew
+     - 6 ps
+     - 5 ps
+   * - macro input hold time (every corner, typical view)
+     - 50 ps
+     - 50 ps
+   * - hold uncertainty of ``clk``
+     - 8 ps
+     - 8 ps
+   * - early derate on the data path
+     - 0.95
+     - 0.95
+
+The delays are the kit's LVT Liberty (the smaller of rise and fall), and
+the hold times are the largest over the cell's conditions at 10 to 20 ps of
+data slew. A link keeps positive hold slack while the capture flop is
+clocked no more than
+
+    R = 0.95 t\ :sub:`CQ` - t\ :sub:`hold,SI` - 8 ps
+
+later than the launch flop. At FF this room is 16 ps for a Q pin that drives
+only the link (1.44 fF), 21 ps at 2.88 fF and 28 ps at 5.76 fF. At SS it is
+40 to 64 ps. The 5% derates add a few more picoseconds against the link,
+because the timer slows the capture branch and speeds up the launch branch
+below the point where the two part.
+
+The flow repairs hold to a margin of 15 ps (``HOLD_SLACK_MARGIN``), which is
+nearly all of the room of a lightly loaded link. After the margin a link has
+1 to 13 ps at FF, so every link whose capture flop is clocked later than its
+launch flop by more than that takes a hold buffer. Where the spread of
+arrivals among linked flops is wider than the room, the order of the chain
+decides, and nearly every link whose capture flop is the later one is
+buffered. The final route-3 database holds 7,096 hold buffers (6,334 of them
+from the tree stage), and 3,509 of them lie on paths to SI pins, for 9,543
+scan flops. The macros need more. With 50 ps of hold time,
+8 ps of uncertainty and a request register beside the macro (about 31 to
+43 ps of early clock-to-output at FF), every macro input needs 15 to 27 ps
+of added delay even when the macro and its registers share one arrival, and
+each picosecond that the macro pin is clocked later adds to all of its
+inputs.
+
+The setup side and sign-off bound the spread of the whole tree. Sign-off
+holds every register on a port path within 5% of the period of its clock's
+mean arrival, 44.45 ps for ``clk`` and 125 ps for ``hclk``. A clock whose
+registers span at most twice that, with the mean near the middle, meets the
+bar without any register placed for it. Sign-off also holds the clock slew
+at every register clock pin to 60 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Target
+     - Route-3, SS
+     - Route-3, FF
+   * - flops of one clock-gate branch, skew
+     - at most 10 ps at FF
+     - 1.4 to 34.2 ps
+     - 1.4 to 33.0 ps
+   * - ``clk`` register leaves, skew
+     - at most 80 ps at SS, 50 ps at FF
+     - 114.4 ps
+     - 57.1 ps
+   * - all ``clk`` registers, skew
+     - at most 80 ps at SS, 50 ps at FF
+     - 114.4 ps
+     - 74.8 ps
+   * - port registers, from the register mean
+     - within 30 ps at every corner
+     - -50.1 ps
+     - +39.3 ps
+   * - macros, from the register mean
+     - -40 to 0 ps at every corner
+     - +25.1 to +94.0 ps
+     - +21.8 to +70.6 ps
+   * - all ``hclk`` registers, skew
+     - at most 80 ps at SS, 50 ps at FF
+     - 14.8 ps
+     - 14.7 ps
+
+The bound of 10 ps within a branch stays below the 13 ps that the flow's
+margin leaves to a loaded link, so links along a branch need no buffer for
+skew. The bound of 80 ps at SS is twice the port-register bar less a little
+for the shift from the placement estimate to the routed parasitics, and it
+is 50 ps at FF because the insertion delay there is about 0.65 of that at
+SS. The port registers keep 14 ps of the bar in hand for the same shift.
+Macros are clocked at or before their registers because early costs
+nothing there. Their request paths start at registers beside them and leave
+most of the period unused, and their read data gains what their clock pin
+gives up. The same rules hold along the plain tree for flops on neighbouring
+leaves, which the chains link within a 10 um band.
+
+The route-3 figures come from ``make clock-groups`` on the final database of
+that run, with the parasitics that sign-off extracted for each corner and
+without the derates. Each figure is the late arrival of the rising edge at
+the clock pin, and a group's skew is its latest arrival less its earliest.
+They run 2 to 6% above the figures of sign-off's clocks check, which gives a
+``clk`` mean of 341.3 ps at SS against 349.2 ps here.
