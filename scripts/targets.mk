@@ -13,14 +13,15 @@ check-targets:
 	$(PYTHON) $(TARGETS_SCRIPT) --odb $(TARGETS_ODB) --items $(TARGETS_ITEMS) --report $(TARGETS_REPORT)
 
 CLOCK_GROUPS_ODB     ?= $(FLOW_RESULTS)/6_final.odb
-CLOCK_GROUPS_SPEF    ?=
+CLOCK_GROUPS_SPEF    ?= $(if $(filter 5_% 6_%,$(notdir $(CLOCK_GROUPS_ODB))),$(FLOW_ROOT)/build/signoff/kromeriz_pnc/parasitics/%.spef)
 CLOCK_GROUPS_MODE    ?= func
 CLOCK_GROUPS_REPORT  ?= $(FLOW_REPORTS)/clock_groups.txt
 
 .PHONY: clock-groups
 
-# Each corner runs in a session of its own. A % in CLOCK_GROUPS_SPEF stands
-# for the corner (SS, FF).
+# Each corner runs in a session of its own. A routed database is read with
+# sign-off's parasitics by default, and a % in CLOCK_GROUPS_SPEF stands for
+# the corner (SS, FF).
 clock-groups:
 	@mkdir -p $(dir $(abspath $(CLOCK_GROUPS_REPORT)))
 	rm -f $(CLOCK_GROUPS_REPORT)

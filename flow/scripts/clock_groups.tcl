@@ -19,9 +19,11 @@ if {$block eq "NULL"} {
     set block [ord::get_db_block]
 
     # parasitics
-    # A routed database takes the SPEF it is given (a % in the name stands for
-    # the corner) or is extracted here. An unrouted one gets the placement
-    # estimate with M5 clock wires, which is what the tree was built against.
+    # A routed database takes the SPEF it is given, where a % in the name
+    # stands for the corner. OpenRCX run in this session gave a clk insertion
+    # about a third below that of sign-off's extraction on route-3, so it is
+    # not used. An unrouted database gets the placement estimate with M5
+    # clock wires, which is what the tree was built against.
     source $::env(PLATFORM_DIR)/setRC.tcl
     set spef [expr {[info exists ::env(PNC_SPEF)] ? [string map [list % $corner] $::env(PNC_SPEF)] : ""}]
     set clock_net [[$block findBTerm clk] getNet]
@@ -36,14 +38,7 @@ if {$block eq "NULL"} {
         read_spef $spef
         set parasitics "read from $spef"
     } elseif {$routed} {
-        # OpenRCX takes via resistance from the technology, where the kit has
-        # none, so the platform's estimate values are put there first.
-        foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-            [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-        }
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        set parasitics "extracted from the routed wires (OpenRCX)"
+        error "clock groups: $::env(PNC_ODB) is routed, give its SPEF in PNC_SPEF"
     } else {
         set_wire_rc -clock -layer M5
         estimate_parasitics -placement
