@@ -690,7 +690,7 @@ at every register clock pin to 60 ps at TT.
      - 114.4 ps
      - 74.8 ps
    * - port registers, from the register mean
-     - within 30 ps at every corner
+     - within 44.45 ps (sign-off's bar) at every corner
      - -50.1 ps
      - +39.3 ps
    * - macros, from the register mean
@@ -707,7 +707,9 @@ margin leaves to a loaded link, so links along a branch need no buffer for
 skew. The bound of 80 ps at SS is twice the port-register bar less a little
 for the shift from the placement estimate to the routed parasitics, and it
 is 50 ps at FF because the insertion delay there is about 0.65 of that at
-SS. The port registers keep 14 ps of the bar in hand for the same shift.
+SS.
+The port registers are held to sign-off's bar itself, which its clocks check
+measures on this level, so the project keeps no tighter target of its own.
 Macros are clocked at or before their registers because early costs
 nothing there. Their request paths start at registers beside them and leave
 most of the period unused, and their read data gains what their clock pin
