@@ -31,7 +31,9 @@ elif damage == "pin":
         x0, y0, x1, y1 = (float(value) for value in match.groups())
         return f"RECT {x0} {y0 + 1} {x1} {y1 + 1} ;"
 
-    body = re.sub(r"RECT (\S+) (\S+) (\S+) (\S+) ;", north, text[pin.end():end])
+    body, count = re.subn(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", north, text[pin.end():end])
+    if not count:
+        sys.exit(f"damage_views: pin {pin.group(1)} has no rectangle")
     lef.write_text(text[:pin.end()] + body + text[end:])
     print(f"moved pin {pin.group(1)} 1 um north")
 
