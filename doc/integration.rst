@@ -1,59 +1,179 @@
 Kromeriz-PNC integration notes
 ==============================
 
-Kromeriz-PNC is delivered as a hard macro for the modem top, which places two
-copies, one per carrier. This note gives what the top needs beyond the
-interface manual.
+Kromeriz-PNC is delivered as one flat hard macro, ``kromeriz_pnc``, of
+302.994 x 233.550 um. The modem top places two copies, one per 400 MHz
+carrier. This note gives what the top needs beyond the interface manual: the
+placement of the copies, the supplies, the clocks and resets, the test ports,
+the views and the items still open.
 
-Views
------
+The figures below come from the routed database of run route-3 and its
+sign-off run, and were measured by ``make views`` and ``make views-check``
+unless another run is named. They will change when the views are written
+again from the final database.
 
-``make views`` builds the hand-off views from the routed database into
-``build/views/``:
+Instances
+---------
+
+Each carrier has its own copy, with its own FFT, channel estimator, demapper
+and AHB-Lite slave select. The copies share no signal. Both may take ``clk``
+and ``hclk`` from the same trees of the top, since each copy's registers are
+balanced against its own neighbours (section Clocks).
+
+A copy is placed with its south edge facing its FFT, estimator and demapper.
+It may be placed as drawn (R0) or mirrored about its vertical axis (MY). A
+mirrored copy keeps its pins on the south edge, in the reverse order. No
+other orientation keeps the pins towards the neighbours.
+
+Pins and abutment
+-----------------
+
+All 265 signal pins are on the south edge on M5, each 0.024 um wide and
+0.192 um deep, at a pitch of 1.104 um. They run from west to east in the
+order of the pin order file, grouped by interface:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-   * - layout
-     - ``kromeriz_pnc.gds``
-   * - abstract
-     - ``kromeriz_pnc.lef``
-   * - timing, slow and fast
-     - ``kromeriz_pnc_ss.lib``, ``kromeriz_pnc_ff.lib``
-   * - netlist
-     - ``kromeriz_pnc.v``
-   * - parasitics
-     - ``kromeriz_pnc.spef``
-   * - constraints
-     - ``kromeriz_pnc.sdc``
-   * - pin order
-     - ``flow/pin_order.cfg``
+   * - Interface
+     - Ports
+     - Pins
+     - Pin centres, R0 (um from the west edge)
+   * - FFT ingress, layer 0
+     - ``fft0_valid``, ``fft0_ready``, ``fft0_first``, ``fft0_symbol``, ``fft0_re``, ``fft0_im``
+     - 31
+     - 5.004 to 38.124
+   * - FFT ingress, layer 1
+     - ``fft1_*``, as layer 0
+     - 31
+     - 39.228 to 72.348
+   * - estimate load
+     - ``est_valid``, ``est_ready``, ``est_last``, ``est_data``
+     - 67
+     - 73.452 to 146.316
+   * - demapper
+     - ``dm_valid``, ``dm_ready``, ``dm_first``, ``dm_last``, ``dm_data``
+     - 28
+     - 147.420 to 177.228
+   * - AHB-Lite slave
+     - ``hsel`` to ``hresp``
+     - 86
+     - 178.332 to 272.172
+   * - clocks, resets and test
+     - ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 22
+     - 273.276 to 296.460
 
-Each timing view is written in an OpenROAD session with only its own corner
-loaded, from constraints without driving cells, so the fast view keeps the
-fast clock-to-output delays.
+Within a bus the least significant bit is westmost. The top routes to the
+pins from the south on M5, since the abstract obstructs M1 to M9 over the
+whole outline. Each pin has a notch in the M5 obstruction 0.12 um wide and
+0.24 um deep, which is the pin widened by one M5 pitch on each side and
+deepened by one pitch. A neighbour that abuts the south edge must leave these
+wires their tracks. The top can route nothing over the block.
 
-Placement
----------
+Supplies and IR drop
+--------------------
 
-Every pin is on the south edge, on M5, in the neighbours' order from west to
-east: FFT ingress layer 0, layer 1, estimate load, demapper output, AHB-Lite,
-then clocks, resets and scan. The macro should be placed with its south edge
-facing the FFT, the channel estimator and the demapper. Signals inside the
-block use M2 to M7. M8 and M9 carry the block's power grid, and its supply
-pins are M9 straps, which the top connects from its own grid.
+``VDD`` and ``VSS`` are pins on M9, 14 straps each, 1.6 um wide, running
+north to south from 1.071 to 232.479 um at a pitch of 21.6 um. The first
+``VSS`` strap starts at x = 5.28 um and each ``VDD`` strap lies 2 um east of
+a ``VSS`` strap. The top joins every strap from its own grid.
 
-Clocks and resets
------------------
+The modem's static IR drop budget is 2% of the supply per rail, counted from
+the supply to the cells. The drops of the two levels add. The block's own
+drop, fed at its M9 pins, was 1.09% (6.90 mV at SS) at 80.5 mW with the bench
+workload (route-3 sign-off). The top's grid must therefore keep the drop at
+the block's M9 pins within the remaining 0.91%, about 5.7 mV, with both
+copies drawing their power.
 
-``clk`` (1.125 GHz) and ``hclk`` (400 MHz) are asynchronous to each other. The
-block's clock trees start at the pins, and the timing views give their
-insertion delays, which the top balances against the neighbours' registers.
-``rst_n`` is synchronized inside for assertion and release and needs ``clk``
-running for at least three cycles to take effect. ``hresetn`` must be
-synchronous to ``hclk``, as AHB-Lite releases it.
+Clocks
+------
+
+``clk`` (1.125 GHz, 889 ps) and ``hclk`` (400 MHz, 2.5 ns) are asynchronous to
+each other. Each clock tree of the block starts at its pin in the south-east
+corner. The port budgets of the specification (section Port budgets) count
+from the mean clock arrival at the block's registers. To balance, the top
+delivers the clock to the block's pin earlier than to the neighbours'
+registers by the block's insertion delay.
+
+.. list-table:: Clock insertion delay from the block's pin, func mode (route-3)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean (ps)
+     - Earliest to latest (ps)
+     - Skew (ps)
+   * - ``clk``
+     - SS
+     - 8,635
+     - 341.3
+     - 293.8 to 403.2
+     - 109.4
+   * - ``clk``
+     - FF
+     - 8,635
+     - 220.7
+     - 191.4 to 263.9
+     - 72.5
+   * - ``hclk``
+     - SS
+     - 915
+     - 131.8
+     - 127.2 to 141.1
+     - 13.9
+   * - ``hclk``
+     - FF
+     - 915
+     - 77.2
+     - 72.6 to 86.6
+     - 14.0
+
+Skew is the spread between the earliest and the latest register. The
+hand-off constraints take the late and early arrival of the register nearest
+the mean, which with the derates of the specification are 367.0 and 315.6 ps
+for ``clk`` at SS, 236.3 and 205.1 ps at FF, 141.9 and 121.8 ps for ``hclk``
+at SS and 82.9 and 71.6 ps at FF.
+
+In shift mode the timer passes no clock edge through a clock gate whose test
+enable is held high, so the insertion delay of ``clk`` is measured there over
+the 5,960 registers outside the gated branches: 347.5 ps at SS and 225.7 ps at
+FF. ``hclk`` is the same in both modes.
+
+Resets
+------
+
+Each domain has its own reset, and a reset of one domain leaves the other
+running with its registers unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Domain
+     - Timing at the pin
+     - What it does alone
+   * - ``rst_n``, active low
+     - core (``clk``)
+     - asynchronous, bounded to one core period from the pin to the
+       synchronizer
+     - Passes two ``clk`` flops, so ``clk`` must run for at least three
+       cycles to enter and to leave reset. It holds ``fft0_ready``,
+       ``fft1_ready``, ``est_ready`` and ``dm_valid`` low, empties both
+       slots, drops both estimate halves and clears the status counters.
+       After the release the core fetches the configuration again, and the
+       fabric resends its holding registers unchanged.
+   * - ``hresetn``, active low
+     - fabric (``hclk``)
+     - synchronous, an AHB-Lite input with its budget
+     - Resets the AHB registers to the values of the interface manual. The
+       core keeps its configuration and goes on processing, and nothing is
+       resent until the next commit.
+
+A commit cut by a reset of either side completes or is repeated, and the core
+never takes a mix of two configurations. In ``test_mode`` the core reset
+synchronizer is bypassed and the tester drives both resets.
 
 Start-up
 --------
@@ -68,16 +188,116 @@ next complete estimate load.
 Test
 ----
 
-``test_mode`` high bypasses the core reset synchronizer and enables the scan
-ports. ``scan_en`` high shifts all eight chains, seven on ``clk`` and one on
-``hclk``, with both clocks at 10 ns. ASAP7 scan flops have only an inverted
-output, so a chain may invert its data. Chain lengths are given in the
-run records.
+``test_mode`` and ``scan_en`` must be tied low in the application. For test,
+``test_mode`` is held high for the whole test. It opens the AND gates on the
+scan ports and bypasses the core reset synchronizer. ``scan_en`` high shifts
+every chain and opens every clock gate through its test enable. Both clocks
+run at 10 ns in shift mode, and every port, the scan ports included, has a
+budget of 2 ns.
 
-Power
+.. list-table:: Scan chains (route-3, ``make scan-shift``)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Data at ``scan_out``
+   * - 0 to 6
+     - ``clk``
+     - 1,233 each
+     - inverted
+   * - 7
+     - ``hclk``
+     - 912
+     - as shifted in
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 9,543 scan flops are
+every flop but the synchronizers. ASAP7 scan flops have only an inverted
+output, so a chain inverts when it holds an odd number of inversions.
+
+Views
 -----
 
-The block's static IR drop is held to 2% per rail from its M9 supply pins,
-with 3 mW for each buffer macro and 1.5 mW for the estimate macro. The top's
-own drop adds to it, so the modem's budget for a rail is shared between the
-two levels.
+``make views`` writes the views from the final database into
+``build/views/``, and ``make views-check`` reads every one of them back. Only
+the SS and FF corners are written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - layout
+     - ``kromeriz_pnc.gds``
+     - the final GDS
+   * - abstract
+     - ``kromeriz_pnc.lef``
+     - outline, pins, supply straps, obstructions with the pin notches
+   * - netlist
+     - ``kromeriz_pnc.v``
+     - without taps and fillers
+   * - timing models
+     - ``kromeriz_pnc_ss.lib``, ``kromeriz_pnc_ff.lib``
+     - func mode, one corner each
+   * - parasitics
+     - ``kromeriz_pnc_ss.spef``, ``kromeriz_pnc_ff.spef``
+     - extracted from the final database
+   * - constraints
+     - ``kromeriz_pnc_func_ss.sdc``, ``kromeriz_pnc_func_ff.sdc``,
+       ``kromeriz_pnc_shift_ss.sdc``, ``kromeriz_pnc_shift_ff.sdc``
+     - clocks, port budgets and insertion delays as numbers, one file for
+       each mode and corner
+   * - pin order
+     - ``pin_order.cfg``
+     - the pin order of the floorplan
+
+Each timing model is written in a session that loads only its own corner,
+because with both corners loaded the fast model takes the slow
+clock-to-output. It is written from the func constraints without driving
+cells, because ``write_timing_model`` adds the driver's delay to every arc.
+The models hold the func mode only, so ``scan_en`` and ``test_mode`` are
+constant in them and the scan ports carry no arc. Shift-mode timing at the
+top needs the netlist with its parasitics and the shift constraints.
+
+The models are optimistic at the ports. Against the block's own timing on
+its database, they gave each port group up to 36 ps more setup slack, and
+5 to 24 ps more hold slack on the inputs, at SS and FF (route-3, func mode).
+On the outputs the minimum clock-to-output is longer than the database's, by
+up to 167 ps at FF and 342 ps at SS on the AHB-Lite outputs. The top must not
+rely on the models for hold at the block's outputs. It should time the ports
+with the netlist and the parasitics, which agree with the database within
+0.1 ps in func mode.
+
+The hand-off constraints need no file beside them. Each input delay is the
+budget plus the insertion delay of the register nearest the mean, and each
+output delay the budget less it, so the clocks must be propagated through
+the block's tree. The kit has one set of extraction rules, so both
+parasitics files hold the same values.
+
+Open items
+----------
+
+The block is not signed off. These items are open:
+
+* The views are of route-3. The port-register balance and the 30 um leaf
+  clusters of that run have been taken out since, and the flow as committed
+  has not been run to GDS. Every view and figure here must be written again
+  from the final database.
+* Hold at FF misses by 23.1 ps on eight macro write-data pins inside the
+  block (route-3 sign-off). The timing models do not show it.
+* In shift mode, hold from ``scan_in[2]`` to the first flop of chain 2 misses
+  by 49.6 ps. Until it is mended the tester must hold ``scan_in[2]`` at
+  least 50 ps past the shift clock edge at the block's pin.
+* ``scan_en`` reaches two clock gates with 338 ps of slew against 320 ps.
+* The port registers of route-3 were 47.5 ps early against the mean, beyond
+  the 44.45 ps that sign-off allows, and 169 clock pins had more than 60 ps
+  of slew at TT. Both came from the port-register balance.
+* Equivalence of the RTL and the netlist is not proved: 974 of 9,830
+  registers' next states differ, and the cause is not found.
+* In shift mode, the hand-off constraints give some port groups more setup
+  slack than the project's constraints on the database, by exactly the late
+  insertion delay of ``clk`` (373.5 ps at SS, 242.1 ps at FF). The cause is
+  not found, and ``make views-check`` fails on it.
+* No top has yet routed to the notched pins of the abstract, and no DRC has
+  been run on the abutment at the south edge.
