@@ -112,6 +112,13 @@ Other checks of the project
      - ``make check-targets``
      - SLVT at most 32% of cells, signal wires, vias and pins on M2 to M7
        only
+   * - ready-to-enable path
+     - ``make ready-path``
+     - every clock gate, macro pin and register that ``ready_q`` feeds, and
+       the input path from ``dm_ready``, meet setup and hold at SS in
+       functional mode with extracted parasitics, and no exception other
+       than the mode's case analysis on ``scan_en`` and ``test_mode``
+       touches these paths
 
 Each of these checks has been seen to fail. The scan shift and the
 floorplan check were run on a placed database with one scan link cut by
@@ -129,6 +136,17 @@ unbroken database passes.
 Port-register arrival is held by sign-off's clocks check alone. The clock
 arrival of every tree group, which ``make clock-groups`` reports, is a figure
 for the tree and not a check.
+
+The ready-path check was run on the routed database of run route-3 with
+copies of the functional constraints written by
+``tests/bad/ready_exception.py``, one for each kind of exception. With a
+maximum delay from ``ready_q`` to the clock gate of ``u_buf_l0_s0_even`` it
+reported ``setup path bounded by a set_max_delay`` and ``set_max_delay on
+the freeze path``, ended with ``READY PATH FAIL`` and made ``make`` exit
+with status 2. A false path to the chip enable of ``u_buf_l1_s1_odd``, a
+multicycle path through the lane's clock gate and a case analysis on the
+sweep control's clock gate failed in the same way, each named by the
+endpoint it cut or moved and by the exception itself.
 
 Coverage and mutants
 --------------------
