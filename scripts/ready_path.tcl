@@ -147,8 +147,8 @@ foreach side {max min} {
         }
         if {[$end is_path_delay]} {
             miss "$name: [$end check_role] path bounded by a set_[string range $side 0 2]_delay"
-        } elseif {![$end is_check]} {
-            miss "$name: [$end check_role] path is not a register or clock gate check"
+        } elseif {![$end is_check] && ![$end is_gated_clock] && ![$end is_output_delay]} {
+            miss "$name: [$end check_role] path ends on no register, gate or port check"
         } elseif {abs($edge) > $period / 2} {
             miss [format "%s: %s capture edge moved by %+.0f ps, a multicycle path" $name [$end check_role] $edge]
         }
