@@ -37,6 +37,7 @@ include flow/flow.mk
 include scripts/scan.mk
 include flow/views/views.mk
 include scripts/targets.mk
+include scripts/ready_path.mk
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
@@ -48,6 +49,7 @@ ci:
 	bash .ci/run
 
 # whole sign-off from a clean checkout: layout, the project's own checks, then signoff
+# The ready-path check reads the parasitics that sign-off extracted at SS.
 signoff: final
 	@failed=""; \
 	bash tests/xprop/run.sh || failed="$$failed xprop"; \
@@ -55,5 +57,7 @@ signoff: final
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) check-targets || failed="$$failed targets"; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/kromeriz_pnc || failed="$$failed signoff"; \
+	$(MAKE) ready-path READY_ODB=$(FLOW_RESULTS)/6_final.odb \
+		READY_SPEF=build/signoff/kromeriz_pnc/parasitics/SS.spef || failed="$$failed ready-path"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
