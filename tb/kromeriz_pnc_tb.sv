@@ -407,11 +407,16 @@ module kromeriz_pnc_tb;
   int syms_checked = 0;
   int beat_errors = 0;
   bit in_sweep = 0;
-  longint sweep_cycles_now = 0, sweep_rr_now = 0;
-  longint sweep_cycles_sum = 0, sweep_rr_sum = 0, sweep_beats_sum = 0;
+  longint sweep_cycles_now = 0;
   longint sweep_cycles_max = 0;
-  int sweeps_timed = 0;
   bit sweep_exact = 0;
+
+  // one window over back-to-back sweeps, from the first beat of the first symbol to the last beat of the last
+  bit window_armed = 0, window_open = 0;
+  longint window_cycles = 0, window_ready = 0, window_beats = 0;
+  longint window_cycles_done = 0, window_ready_done = 0, window_beats_done = 0;
+  int window_symbols = 0;
+  longint boundary_idle = 0;
   realtime first_beat_time [$];
   realtime last_beat_time [$];
   int tail_count = 0;
@@ -539,11 +544,13 @@ module kromeriz_pnc_tb;
       syms_out++;
       syms_checked++;
       in_sweep = 0;
-      sweep_cycles_sum += sweep_cycles_now;
-      sweep_rr_sum += sweep_rr_now;
-      sweep_beats_sum += longint'(BEATS);
-      sweeps_timed++;
       if (sweep_cycles_now > sweep_cycles_max) sweep_cycles_max = sweep_cycles_now;
+      if (window_open) begin
+        window_cycles_done = window_cycles;
+        window_ready_done = window_ready;
+        window_beats_done = window_beats;
+        window_symbols++;
+      end
       if (sweep_exact && sweep_cycles_now != longint'(BEATS))
         fail($sformatf("symbol left in %0d cycles with the demapper always ready, expected %0d",
                        sweep_cycles_now, BEATS));
@@ -561,11 +568,24 @@ module kromeriz_pnc_tb;
     if (xfer && beat == 0) begin
       in_sweep = 1;
       sweep_cycles_now = 0;
-      sweep_rr_now = 0;
+      if (window_open && boundary_idle != 0)
+        fail($sformatf("output symbol %0d started %0d ready cycles after the last beat of the one before, %0d cycles after the FFT's latest symbol was written",
+                       syms_checked, boundary_idle, cyc - (fft_last_xfer_cyc[0] > fft_last_xfer_cyc[1] ?
+                                                           fft_last_xfer_cyc[0] : fft_last_xfer_cyc[1])));
+      if (window_armed) window_open = 1;
+      boundary_idle = 0;
     end
-    if (in_sweep) begin
-      sweep_cycles_now++;
-      sweep_rr_now += dm_rr;
+    if (in_sweep) sweep_cycles_now++;
+
+    // a ready cycle without a beat inside the window is a bubble
+    if (window_open) begin
+      window_cycles++;
+      window_ready += dm_rr;
+      window_beats += xfer;
+      if (dm_rr && !xfer) begin
+        if (in_sweep) fail($sformatf("output symbol %0d beat %0d: ready cycle without a beat", syms_checked, beat));
+        else boundary_idle++;
+      end
     end
     if (xfer) score_beat();
     dm_hold_pending = dm_valid === 1'b1 && !xfer;
@@ -638,6 +658,7 @@ module kromeriz_pnc_tb;
       exp_q.delete();
       beat = 0;
       in_sweep = 0;
+      window_open = 0;
       syms_out = 0;
       bound_key = -1;
       if (est_q.size() != 0 && est_pos != 0) est_q[0].complete = 0;
@@ -988,22 +1009,30 @@ module kromeriz_pnc_tb;
 
   // DR-3 random backpressure
   task automatic test_backpressure(int c);
-    int share, rate;
+    longint share, rate;
     need_case(c);
     init();
     dm_mode = DM_RANDOM;
     dm_ready_pct = 75;
     fft_gap_pct = 8;
     est_gap_pct = 20;
+    window_armed = 1;
     run_case(c, 0, c == STRESS ? 1500 : 0);
     wait_outputs("backpressure");
-    share = int'((sweep_rr_sum * 1000 + sweep_cycles_sum / 2) / sweep_cycles_sum);
-    rate = int'((sweep_beats_sum * 1000 + sweep_cycles_sum / 2) / sweep_cycles_sum);
-    $display("FIGURE ready_share_pct %0d", (share + 5) / 10);
-    $display("FIGURE sweep_rate_pct %0d", (rate + 5) / 10);
-    // every cycle of a sweep with the registered ready high must move a beat
-    if (share - rate > 10 || rate - share > 10)
-      fail($sformatf("sweep rate %0d/1000 differs from the ready share %0d/1000 by more than 10/1000", rate, share));
+    if (window_symbols != nsym[c]) begin
+      fail($sformatf("%0d of the %0d symbols were swept in one window", window_symbols, nsym[c]));
+      finish_run();
+    end
+
+    // per mille, rounded half up
+    share = (window_ready_done * 1000 + window_cycles_done / 2) / window_cycles_done;
+    rate = (window_beats_done * 1000 + window_cycles_done / 2) / window_cycles_done;
+    $display("%s: %0d symbols swept back to back in %0d cycles, %0d beats, registered ready high in %0d cycles",
+             test_name, window_symbols, window_cycles_done, window_beats_done, window_ready_done);
+    $display("FIGURE ready_share_pct %0d.%0d", share / 10, share % 10);
+    $display("FIGURE sweep_rate_pct %0d.%0d", rate / 10, rate % 10);
+    $display("FIGURE sweep_window_cycles %0d", window_cycles_done);
+
     check_status(case_status(c), "after backpressure");
     check_symbol_count("after backpressure");
   endtask
