@@ -40,8 +40,9 @@ and that an output holds while it is not accepted.
        for power.
      - DR-5, tap switch between sweeps
    * - ``backpressure``
-     - the demapper withholds ready on a random quarter of cycles. The sweep
-       rate must equal the ready share within one point.
+     - four symbols back to back while the demapper withholds ready on a
+       random quarter of cycles, seed 1. Prints the ready share and the
+       sweep rate.
      - DR-3
    * - ``core_reset``
      - core reset mid-sweep with ready withheld, reset asserted between
@@ -88,6 +89,71 @@ and that an output holds while it is not accepted.
 
 The macro models in ``sim/`` give a changing value on a disabled read, so no
 run can pass by relying on a macro holding its output.
+
+Sweep rate under backpressure
+-----------------------------
+
+The run ``backpressure`` (plusargs ``+test=backpressure +seed=1``) measures
+the figures of the sweep-rate goal. It sends the four symbols of the nominal
+case, each with its own estimate load. The demapper lowers ``dm_ready`` in a
+cycle with a probability of 0.25, drawn from the bench's own generator, which
+the seed starts. The FFT inputs pause on 8% of cycles and the estimate input
+on 20%, and the ingress still stays well ahead of the sweep, so each symbol's
+taps are ready before the symbol ahead of it has left.
+
+The bench measures one window, from the first beat of the first symbol to the
+last beat of the last symbol. The ready share is the fraction of the window's
+cycles in which the registered ready is high, and the sweep rate is the number
+of beats divided by the window's cycles. Both are printed in percent with one
+decimal, and sign-off takes them as ``bench_ready_share_pct`` and
+``bench_sweep_rate_pct``. Inside the window, every cycle with the registered
+ready high must move a beat, both within a symbol and at the boundary between
+two symbols. All four symbols must fall in the window. The run fails
+otherwise, in addition to the checks that every run makes, so a passing run
+has a sweep rate equal to its ready share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``backpressure``, seed 1
+     - ``stress``, seed 2
+   * - symbols in the window
+     - 4
+     - 3
+   * - window
+     - 33,543 cycles
+     - 25,422 cycles
+   * - beats, and cycles with the registered ready high
+     - 25,344
+     - 19,008
+   * - ready share
+     - 75.6%
+     - 74.8%
+   * - sweep rate
+     - 75.6%
+     - 74.8%
+   * - whole run
+     - 38,815 cycles
+     - 31,810 cycles
+
+The run ``stress`` makes the same measurement on the stress case, with up to
+1,500 subcarriers of skew between the layers. Sign-off takes the goal's
+figures from ``backpressure``, the first run in the list that prints them,
+and keeps the range over both runs as ``bench_min_`` and ``bench_max_``
+figures. The goal ``sweep_rate_gap_pct`` therefore comes to 0.0 points
+against bounds of -1 and +1.
+
+Both new checks were seen to fail on copies of the project written by
+``tests/bad/sweep_bubble.py``. With ``boundary``, the sweep waits for the tail
+of each symbol before it starts the next, which leaves two idle steps between
+symbols. ``backpressure`` then failed with ``output symbol 1 started 2 ready
+cycles after the last beat of the one before, 6176 cycles after the FFT's
+latest symbol was written``, and ``stress`` in the same way, while the other
+ten runs passed. With ``beat``, the output hides a beat for one cycle after
+some transfers and holds the pipeline, so no data is lost. ``backpressure``
+then failed with ``output symbol 0 beat 67: ready cycle without a beat``,
+``stress`` in the same way and ``workload`` on the length of a symbol.
 
 Other checks of the project
 ---------------------------
