@@ -150,7 +150,8 @@ of each symbol before it starts the next, which leaves two idle steps between
 symbols. ``backpressure`` then failed with ``output symbol 1 started 2 ready
 cycles after the last beat of the one before, 6176 cycles after the FFT's
 latest symbol was written``, and ``stress`` in the same way, while the other
-ten runs passed. With ``beat``, the output hides a beat for one cycle after
+ten runs passed. The earlier measurement, which timed each symbol on its own,
+passed this copy with 76% for both figures. With ``beat``, the output hides a beat for one cycle after
 some transfers and holds the pipeline, so no data is lost. ``backpressure``
 then failed with ``output symbol 0 beat 67: ready cycle without a beat``,
 ``stress`` in the same way and ``workload`` on the length of a symbol.

@@ -560,6 +560,7 @@ module kromeriz_pnc_tb;
   function automatic void dm_step();
     bit xfer = dm_valid === 1'b1 && dm_rr;
     bit next;
+    longint written;
     if (checks_on && $isunknown({dm_valid, dm_first, dm_last}))
       fail("dm_valid, dm_first or dm_last unknown");
     if (dm_hold_pending && rst_n &&
@@ -568,10 +569,11 @@ module kromeriz_pnc_tb;
     if (xfer && beat == 0) begin
       in_sweep = 1;
       sweep_cycles_now = 0;
-      if (window_open && boundary_idle != 0)
+      if (window_open && boundary_idle != 0) begin
+        written = fft_last_xfer_cyc[0] > fft_last_xfer_cyc[1] ? fft_last_xfer_cyc[0] : fft_last_xfer_cyc[1];
         fail($sformatf("output symbol %0d started %0d ready cycles after the last beat of the one before, %0d cycles after the FFT's latest symbol was written",
-                       syms_checked, boundary_idle, cyc - (fft_last_xfer_cyc[0] > fft_last_xfer_cyc[1] ?
-                                                           fft_last_xfer_cyc[0] : fft_last_xfer_cyc[1])));
+                       syms_checked, boundary_idle, cyc - written));
+      end
       if (window_armed) window_open = 1;
       boundary_idle = 0;
     end
