@@ -1033,7 +1033,6 @@ module kromeriz_pnc_tb;
              test_name, window_symbols, window_cycles_done, window_beats_done, window_ready_done);
     $display("FIGURE ready_share_pct %0d.%0d", share / 10, share % 10);
     $display("FIGURE sweep_rate_pct %0d.%0d", rate / 10, rate % 10);
-    $display("FIGURE sweep_window_cycles %0d", window_cycles_done);
 
     check_status(case_status(c), "after backpressure");
     check_symbol_count("after backpressure");
