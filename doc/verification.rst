@@ -144,17 +144,19 @@ and keeps the range over both runs as ``bench_min_`` and ``bench_max_``
 figures. The goal ``sweep_rate_gap_pct`` therefore comes to 0.0 points
 against bounds of -1 and +1.
 
-Both new checks were seen to fail on copies of the project written by
-``tests/bad/sweep_bubble.py``. With ``boundary``, the sweep waits for the tail
-of each symbol before it starts the next, which leaves two idle steps between
+The two bubble checks were seen to fail on copies of the project that
+``tests/bad/sweep_bubble.py`` writes, each run with ``--only design,bench``
+inside the copy. With ``boundary``, the sweep waits for the tail of each
+symbol before it starts the next, which leaves two idle steps between
 symbols. ``backpressure`` then failed with ``output symbol 1 started 2 ready
 cycles after the last beat of the one before, 6176 cycles after the FFT's
 latest symbol was written``, and ``stress`` in the same way, while the other
 ten runs passed. The earlier measurement, which timed each symbol on its own,
-passed this copy with 76% for both figures. With ``beat``, the output hides a beat for one cycle after
-some transfers and holds the pipeline, so no data is lost. ``backpressure``
-then failed with ``output symbol 0 beat 67: ready cycle without a beat``,
-``stress`` in the same way and ``workload`` on the length of a symbol.
+passed this copy with 76% for both figures. With ``beat``, the output hides a
+beat for one cycle after some transfers and holds the pipeline, so no data is
+lost. ``backpressure`` then failed with ``output symbol 0 beat 67: ready cycle
+without a beat``, ``stress`` in the same way and ``workload`` on the length of
+a symbol.
 
 Other checks of the project
 ---------------------------
