@@ -34,6 +34,7 @@ export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
+export SYNTH_CANONICALIZE_TCL = $(PNC_FLOW_DIR)/scripts/synth_registers.tcl
 # ABC's area script maps for delay (map with timing-driven sizing). Against
 # the speed script it turned -31 ps of unplaced slack into +125 ps, with 5%
 # fewer cells.
