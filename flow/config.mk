@@ -67,10 +67,13 @@ export SCAN_CHAINS           = 8
 export SCAN_CHAIN_MAX        = 1500
 
 # placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+export PLACE_DENSITY_LB_ADDON = 0.08
 export POST_GLOBAL_PLACE_TCL  = $(PNC_FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PNC_FLOW_DIR)/scripts/place_repair.tcl
 export HOLD_SLACK_MARGIN      = 15
+# Slew is repaired to 80% of the Liberty limit, so that routed wires stay
+# under it (route-3: scan_en at two clock gates, 338 ps against 320).
+export SLEW_MARGIN            = 20
 export TNS_END_PERCENT        = 100
 
 # clock tree
@@ -82,7 +85,8 @@ export POST_CTS_TCL           = $(PNC_FLOW_DIR)/scripts/cts_post.tcl
 # routing
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
-export PRE_GLOBAL_ROUTE_TCL = $(PNC_FLOW_DIR)/scripts/grt_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PNC_FLOW_DIR)/scripts/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PNC_FLOW_DIR)/scripts/grt_post.tcl
 
 # final
 export PRE_FINAL_REPORT_TCL = $(PNC_FLOW_DIR)/scripts/final_pre.tcl

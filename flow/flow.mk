@@ -27,7 +27,7 @@ FLOW_STAGE = python3 $(FLOW_ROOT)/scripts/flow_stage.py --work $(FLOW_WORK) \
 
 synth:
 	$(FLOW_STAGE) yosys \
-		--inputs $(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v \
+		--inputs $(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v $(FLOW_SCRIPTS)/synth_registers.tcl \
 		--outputs $(FLOW_RESULTS)/1_2_yosys.v \
 		--run "rm -f $(FLOW_RESULTS)/clock_period.txt && $(FLOW_ORFS) $(FLOW_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys"
 	$(FLOW_STAGE) synth --after yosys \
@@ -51,13 +51,14 @@ place: floorplan
 cts: place
 	$(FLOW_STAGE) cts --after place \
 		--inputs $(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/cts_post.tcl \
+			$(FLOW_SCRIPTS)/scan_reorder.tcl $(FLOW_SCRIPTS)/clock_arrivals.tcl \
 			$(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc \
 		--outputs $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc \
 		--run "$(FLOW_ORFS) do-cts"
 
 grt: cts
 	$(FLOW_STAGE) grt --after cts \
-		--inputs $(FLOW_SCRIPTS)/grt_pre.tcl \
+		--inputs $(FLOW_SCRIPTS)/grt_pre.tcl $(FLOW_SCRIPTS)/grt_post.tcl \
 		--outputs $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc \
 		--run "$(FLOW_ORFS) do-5_1_grt"
 
@@ -96,7 +97,7 @@ flow-ci: place
 flow-units: synth
 	@mkdir -p $(FLOW_REPORTS)
 	$(FLOW_STAGE) units \
-		--inputs $(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v \
+		--inputs $(FLOW_RTL_FILES) $(FLOW_SOURCE)/cells/pnc_clock_gate.v $(FLOW_SCRIPTS)/synth_registers.tcl \
 		--outputs $(FLOW_UNITS_RESULTS)/1_2_yosys.v \
 		--run "rm -f $(FLOW_UNITS_RESULTS)/clock_period.txt && \
 			$(FLOW_ORFS) WORK_HOME=$(FLOW_UNITS) SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \

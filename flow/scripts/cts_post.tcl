@@ -35,9 +35,72 @@ proc register_leaves {root} {
     return $leaves
 }
 
+# leaf drivers beside their registers
+# The bank clock gates stand high in the macro channels, and the tree builder
+# left some leaf buffers tens of microns from the registers they drive
+# (route-3: up to 100 um up a channel, and 118 ps of clock slew at TT in
+# route-2). Each leaf driver
+# goes to the centre of its sinks, so the long wire is the one into the leaf,
+# with a single load.
+set microns [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match clkbuf_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink [$iterm getInst]
+        set sink_master [[$sink getMaster] getName]
+        if {[string match BUF* $sink_master] || [string match *INV* $sink_master]} {
+            set sink_output [[$sink findITerm Y] getNet]
+            if {$sink_output ne "NULL"} {
+                set leaf 0
+                break
+            }
+        }
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {!$leaf || [llength $xs] == 0} {
+        continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set x [expr {[lindex $xs $middle] - $width / 2}]
+    set y [expr {[lindex $ys $middle] - $height / 2}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance > 10 * $microns} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        puts [format "clock tree: %s moved %.1f um to its sinks" [$inst getName] \
+            [expr {$distance / double($microns)}]]
+    }
+}
+puts "clock tree: $moved leaf drivers moved"
+
 # memories back on the register tree
-# Each macro clock pin joins the leaf net of its own clock whose driver is
-# nearest to the pin, so the macro is clocked with the registers beside it.
+# Each macro gets its own clock buffer at its clock pin, fed two levels above
+# the register leaf nearest to the pin. No register leaf runs into the channel
+# to reach the macro, and the macro is clocked about one buffer ahead of its
+# registers, which its 50 ps input hold time asks for and its request and
+# read paths can spare.
 foreach entry $::pnc_macro_clocks {
     lassign $entry name root_name
     set inst [$block findInst $name]
@@ -54,19 +117,48 @@ foreach entry $::pnc_macro_clocks {
     foreach net [register_leaves $root] {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
+                set driver [$iterm getInst]
+                lassign [$driver getLocation] x y
                 set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
                 if {$best_distance < 0 || $distance < $best_distance} {
-                    set best $net
+                    set best [[$driver findITerm A] getNet]
                     set best_distance $distance
                 }
             }
         }
     }
-    $pin connect $best
-    puts [format "clock tree: %s on %s, %.1f um from its driver" $name [$best getName] \
-        [expr {max($best_distance, 0) / double([$block getDbUnitsPerMicron])}]]
+    if {$best eq "NULL"} {
+        set best $root
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set upper [[$iterm getInst] findITerm A]
+            if {$upper ne "NULL" && [$upper getNet] ne "NULL"} {
+                set best [$upper getNet]
+            }
+        }
+    }
+
+    # buffer in the channel beside the pin
+    set macro_box [$inst getBBox]
+    if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {$pin_x - 3 * $microns}]
+    } else {
+        set x [expr {$pin_x + 1 * $microns}]
+    }
+    set net_name "clknet_macro_[string map {. _} $name]"
+    set buffer_name "clkbuf_macro_[string map {. _} $name]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $buffer_name]
+    set clock_net [odb::dbNet_create $block $net_name]
+    $clock_net setSigType CLOCK
+    $buffer setLocation $x [expr {$pin_y - 1 * $microns}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+    puts [format "clock tree: %s on its own buffer, fed from %s" $name [$best getName]]
 }
+global_connect
 
 # constraints against the built tree
 set ::clock_tree_built 1
@@ -74,9 +166,23 @@ read_sdc $::env(PNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(PNC_FLOW_DIR)/scripts/scan_reorder.tcl
+estimate_parasitics -placement
+
 # setup, then hold, at both corners
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# shift-mode hold
+# The flow holds test_mode low, which shuts the scan port gates and the reset
+# bypass. Hold is repaired once more with test_mode high. scan_en stays free,
+# because a clock gate with its test enable held high passes no edge in the
+# timer and its registers would drop out of the analysis. The scan ports keep
+# their 2 ns shift budget against the 889 ps clock here, so their setup fails
+# in this mode and must not hold the hold repair back.
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose -allow_setup_violations
+set_case_analysis 0 [get_ports test_mode]
 
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose

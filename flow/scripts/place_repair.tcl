@@ -9,7 +9,7 @@ repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbos
 # and the reset bypass. Their slew and load are repaired with the case
 # analysis lifted for the moment.
 unset_case_analysis [get_ports test_mode]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
 
 # legalize the new and resized cells
