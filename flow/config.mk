@@ -49,6 +49,8 @@ export SETUP_SLACK_MARGIN    = -10000
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT      = 1.3
 export FLOORPLAN_MARGIN      = 1.08
+# core of the outline frozen at RTL freeze (die 302.994 x 233.550 um)
+export PNC_CORE_SIZE         = 300.834 231.390
 export PIN_ORDER_FILE        = $(PNC_FLOW_DIR)/pin_order.cfg
 export PRE_FLOORPLAN_TCL     = $(PNC_FLOW_DIR)/scripts/floorplan_size.tcl
 export POST_FLOORPLAN_TCL    = $(PNC_FLOW_DIR)/scripts/floorplan_post.tcl

@@ -41,11 +41,16 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {round($height / $row_height) * $row_height}]
+puts [format "floorplan sizing: core for %s%% would be %.3f x %.3f um" \
+    $::env(FLOORPLAN_UTILIZATION) $width $height]
+
+# the outline frozen at RTL freeze
+lassign $::env(PNC_CORE_SIZE) width height
 set margin $::env(FLOORPLAN_MARGIN)
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 
 puts [format "floorplan sizing: cells %.1f um2, macros %.1f um2, taps %.1f um2" \
     $cell_area $macro_area $taps_area]
-puts [format "floorplan sizing: core %.3f x %.3f um at %s%%" $width $height \
-    $::env(FLOORPLAN_UTILIZATION)]
+puts [format "floorplan sizing: core %.3f x %.3f um, %.2f%% used" $width $height \
+    [expr {100.0 * ($cell_area + $macro_area + $taps_area) / ($width * $height)}]]
