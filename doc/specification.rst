@@ -543,6 +543,13 @@ the registers' reach.
 All 265 pins (one lane) are on the south edge on M5, in the neighbours'
 order, about 1.1 um apart on average against an M5 pitch of 0.048 um.
 
+Global placement aims at a density of 0.38, 0.06 above the placer's lower
+bound. At 0.47 (route-4 and earlier) the logic filled the centre column and
+the middle of the south strip and left the south-west and south-east empty,
+with the routing demand peaking in the centre column. At 0.38 it spreads over
+the whole south strip, for about 10% more wire at global route and no
+overflow.
+
 RTL freeze
 ----------
 
@@ -580,9 +587,15 @@ Clock tree, power grid and scan
 -------------------------------
 
 The clock enters at the south-east. The tree is built with the clock wire
-estimate on M5 and large LVT buffers, and the macros' clock pins are hung on
-the register tree after it is built. The skew targets of the tree are
-derived under Clock skew below.
+estimate on M5 and large LVT buffers. The macros' clock pins are taken off
+before the tree is built, because the tree builder would give them a tree of
+their own. Afterwards each macro gets its own buffer beside its clock pin,
+fed from the tree node two levels above the register leaf nearest the pin,
+so the macro is clocked about one buffer ahead of its registers and no
+register leaf reaches into a channel. Leaf buffers that the tree builder
+legalized far from their registers (up to 100 um up a macro channel in
+route-3) are moved to the centre of their sinks. The skew targets of the tree
+are derived under Clock skew below.
 
 Signals route on M2 to M7. M8 and M9 carry only the power grid, and the
 block's supply pins are M9 straps. The grid runs M1 and M2 rails, M5 straps
@@ -592,12 +605,20 @@ Static IR drop is at most 2% per rail, with 3 mW for each buffer macro and
 
 Flops map to LVT, and SLVT is held to 32% of cells. Scan replaces every flop
 but the synchronizers with its SDFH twin, in eight chains of at most 1,500
-flops, stitched after global placement: by clock-gate branch, so that few
-links cross between branches of the tree, and along a serpentine of 10 um
-bands within a branch. Chains 0 to 6 hold the
+flops, stitched after global placement: by clock-gate branch, and along a
+serpentine of 10 um bands within a branch. Once the tree stands, each chain
+is reordered by the clock arrival of its leaves, from the latest to the
+earliest, in tiers of 10 ps, so that a link between leaves never captures
+later than it launches. The flops of a leaf follow a serpentine of 5 um
+bands. On one placement this cut the hold buffers of the tree stage from
+4,464 to 2,283. Chains 0 to 6 hold the
 ``clk`` flops and chain 7 the ``hclk`` flops. The scan ports pass through AND
 gates with ``test_mode``, so they are quiet in functional mode. Clock gates
-take ``scan_en`` as their test enable. The flow's SDC leaves ``scan_en`` free,
+take ``scan_en`` as their test enable. Hold is repaired once more with
+``test_mode`` high, after the tree and after global routing, so that the scan
+port gates and the reset bypass are repaired in the flow. Slew is repaired to
+80% of the Liberty limit on every net, ``scan_en`` and ``test_mode`` included,
+which leaves room for the step from estimated to routed wires. The flow's SDC leaves ``scan_en`` free,
 because OpenSTA passes no edge through an ASAP7 clock gate whose test enable
 is held high, and the sign-off modes hold it by case analysis.
 
