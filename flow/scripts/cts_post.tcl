@@ -37,24 +37,61 @@ proc register_leaves {root} {
 
 # leaf drivers beside their registers
 # The bank clock gates stand high in the macro channels, and the tree builder
-# left some leaf buffers tens of microns from the registers they drive
-# (route-3: up to 100 um up a channel, and 118 ps of clock slew at TT in
-# route-2). Each leaf driver
-# goes to the centre of its sinks, so the long wire is the one into the leaf,
-# with a single load.
+# left leaves whose registers lie up to 130 um apart, or whose driver stands
+# far from them (route-3: up to 100 um up a macro channel, and 118 ps of clock
+# slew at TT in route-2). Each leaf is cut along its longer side at the median
+# until its registers span at most 40 um (half perimeter). Every part but the
+# first gets a copy of the leaf driver, fed from the same node, and every
+# driver stands at the median of its part. The parts stay at one level of the
+# tree, so their arrivals stay together.
 set microns [$block getDbUnitsPerMicron]
-set moved 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match clkbuf_* [$inst getName]]} {
-        continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} {
-        continue
-    }
+set span_limit [expr {40 * $microns}]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc median_of {values} {
+    set values [lsort -integer $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc split_sinks {sinks limit} {
     set xs {}
     set ys {}
+    foreach sink $sinks {
+        lassign [lindex $sink 1] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index [list 1 $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set moved 0
+set added 0
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+        lappend leaves $inst
+    }
+}
+foreach inst $leaves {
+    set output [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+        continue
+    }
+    set sinks {}
     set leaf 1
     foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} {
@@ -63,37 +100,59 @@ foreach inst [$block getInsts] {
         set sink [$iterm getInst]
         set sink_master [[$sink getMaster] getName]
         if {[string match BUF* $sink_master] || [string match *INV* $sink_master]} {
-            set sink_output [[$sink findITerm Y] getNet]
-            if {$sink_output ne "NULL"} {
+            if {[[$sink findITerm Y] getNet] ne "NULL"} {
                 set leaf 0
                 break
             }
+            continue
         }
-        set box [$iterm getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend sinks [list $iterm [pin_centre $iterm]]
     }
-    if {!$leaf || [llength $xs] == 0} {
+    if {!$leaf || [llength $sinks] == 0} {
         continue
     }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set middle [expr {[llength $xs] / 2}]
-    set width [$master getWidth]
-    set height [$master getHeight]
-    set x [expr {[lindex $xs $middle] - $width / 2}]
-    set y [expr {[lindex $ys $middle] - $height / 2}]
-    lassign [$inst getLocation] old_x old_y
-    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
-    if {$distance > 10 * $microns} {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr moved
-        puts [format "clock tree: %s moved %.1f um to its sinks" [$inst getName] \
-            [expr {$distance / double($microns)}]]
+
+    set master [$inst getMaster]
+    set half_width [expr {[$master getWidth] / 2}]
+    set half_height [expr {[$master getHeight] / 2}]
+    set index 0
+    foreach part [split_sinks $sinks $span_limit] {
+        set xs {}
+        set ys {}
+        foreach sink $part {
+            lassign [lindex $sink 1] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[median_of $xs] - $half_width}]
+        set y [expr {[median_of $ys] - $half_height}]
+        if {$index == 0} {
+            lassign [$inst getLocation] old_x old_y
+            if {abs($x - $old_x) + abs($y - $old_y) > 10 * $microns} {
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                incr moved
+            }
+        } else {
+            set name "[$inst getName]_part$index"
+            set copy [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block "[$output getName]_part$index"]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $net
+            foreach sink $part {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr added
+        }
+        incr index
     }
 }
-puts "clock tree: $moved leaf drivers moved"
+puts "clock tree: $moved leaf drivers moved, $added leaf drivers added"
 
 # memories back on the register tree
 # Each macro gets its own clock buffer at its clock pin, fed two levels above
