@@ -219,6 +219,11 @@ foreach entry $::pnc_macro_clocks {
 }
 global_connect
 
+# The new and moved tree buffers are legalized before any timing is read,
+# since legalization can move a buffer placed over a macro's edge by tens of
+# microns, and the repairs below must see the tree as it will stay.
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+
 # constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(PNC_SDC_FILE)
