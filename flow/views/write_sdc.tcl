@@ -97,6 +97,30 @@ foreach clock [dict keys $insertion] {
     puts "views: $mode $tag $clock insertion [dict get $insertion $clock]"
 }
 
+# output ports of each clock whose delays count from a reference pin
+set outputs {}
+foreach item $recorded {
+    lassign $item command arguments
+    if {$command ne "set_output_delay"} continue
+    set index [lsearch -exact $arguments -insertion]
+    if {$index < 0} {
+        error "write_sdc: an output delay without a reference pin: $arguments"
+    }
+    set clock [lindex $arguments [expr {$index + 1}]]
+    if {![regexp {^\[get_ports \{(.*)\}\]$} [lindex $arguments end] -> patterns]} {
+        error "write_sdc: cannot render the outputs [lindex $arguments end]"
+    }
+    set sides [lmap side {max min} { expr {"-$side" in $arguments ? $side : [continue]} }]
+    if {![llength $sides]} { set sides {max min} }
+    foreach side $sides {
+        set known [expr {[dict exists $outputs $clock $side] ? [dict get $outputs $clock $side] : {}}]
+        foreach pattern $patterns {
+            if {$pattern ni $known} { lappend known $pattern }
+        }
+        dict set outputs $clock $side $known
+    }
+}
+
 # rendering
 proc word {text} {
     if {[string match {\[*\]} $text]} { return $text }
@@ -142,7 +166,48 @@ proc budget_lines {command arguments} {
     return $lines
 }
 
-proc render {path first recorded insertion project_lines skipped} {
+# A maximum or minimum delay that ignores clock latency ignores the reference
+# pin of an output delay as well, and takes the budget alone. The output
+# delays here are already less the insertion delay, so the exception at those
+# outputs must be less it too.
+proc exception_lines {command arguments outputs} {
+    if {$command ni {set_max_delay set_min_delay} || ![dict size $outputs]} { return {} }
+    if {"-ignore_clock_latency" ni $arguments} {
+        error "write_sdc: cannot render $command without -ignore_clock_latency"
+    }
+    set clocks [dict keys $outputs]
+    set points {}
+    set value ""
+    for {set i 0} {$i < [llength $arguments]} {incr i} {
+        set argument [lindex $arguments $i]
+        if {$argument eq "-ignore_clock_latency"} continue
+        if {$argument in {-from -through}} {
+            lappend points $argument [word [lindex $arguments [incr i]]]
+        } elseif {$argument eq "-to"} {
+            set target [lindex $arguments [incr i]]
+            if {![regexp {^\[get_clocks \{(.*)\}\]$} $target -> names]} {
+                error "write_sdc: cannot render $command -to $target"
+            }
+            set clocks [lmap clock $clocks { expr {$clock in $names ? $clock : [continue]} }]
+        } elseif {[string is double -strict $argument]} {
+            set value $argument
+        } else {
+            error "write_sdc: cannot render $command $argument"
+        }
+    }
+    set side [expr {$command eq "set_max_delay" ? "max" : "min"}]
+    set name [expr {$side eq "max" ? "late" : "early"}]
+    set lines {}
+    foreach clock $clocks {
+        if {![dict exists $outputs $clock $side]} continue
+        set ports "\[get_ports {[join [dict get $outputs $clock $side]]}\]"
+        lappend lines [join [list $command -ignore_clock_latency "\[expr {$value - \$${clock}_insertion_$name}\]" \
+            {*}$points -to $ports]]
+    }
+    return $lines
+}
+
+proc render {path first recorded insertion outputs project_lines skipped} {
     set out [open $path w]
     puts $out $first
     set said {}
@@ -200,6 +265,7 @@ proc render {path first recorded insertion project_lines skipped} {
         }
 
         foreach text [budget_lines $command $arguments] { puts $out $text }
+        foreach text [exception_lines $command $arguments $outputs] { puts $out $text }
     }
     close $out
 }
@@ -210,7 +276,7 @@ close $file
 
 set first "# written by flow/views/write_sdc.tcl from [file tail $::env(PNC_ODB)]\
     for the $mode mode at [string toupper $tag], not edited by hand"
-render $views/kromeriz_pnc_${mode}_$tag.sdc $first $recorded $insertion $project_lines {}
+render $views/kromeriz_pnc_${mode}_$tag.sdc $first $recorded $insertion $outputs $project_lines {}
 if {$mode eq "func"} {
-    render $::env(PNC_VIEWS_WORK)/kromeriz_pnc_model_$tag.sdc $first $recorded $insertion $project_lines set_driving_cell
+    render $::env(PNC_VIEWS_WORK)/kromeriz_pnc_model_$tag.sdc $first $recorded $insertion $outputs $project_lines set_driving_cell
 }
