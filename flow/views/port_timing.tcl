@@ -1,22 +1,23 @@
 suppress_message STA 1010
 
 set port_groups {
-    {fft inputs}        {fft0_valid fft0_first fft0_symbol* fft0_re* fft0_im* fft1_valid fft1_first fft1_symbol* fft1_re* fft1_im*}
+    {fft inputs}        {fft0_valid fft0_first fft0_symbol[*] fft0_re[*] fft0_im[*]
+                         fft1_valid fft1_first fft1_symbol[*] fft1_re[*] fft1_im[*]}
     {ready outputs}     {fft0_ready fft1_ready est_ready}
-    {estimate inputs}   {est_valid est_last est_data*}
+    {estimate inputs}   {est_valid est_last est_data[*]}
     {dm_ready}          {dm_ready}
-    {demapper outputs}  {dm_valid dm_first dm_last dm_data*}
-    {AHB inputs}        {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}
-    {AHB outputs}       {hrdata* hreadyout hresp}
+    {demapper outputs}  {dm_valid dm_first dm_last dm_data[*]}
+    {AHB inputs}        {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn}
+    {AHB outputs}       {hrdata[*] hreadyout hresp}
     {rst_n}             {rst_n}
-    {scan_in, scan_en}  {scan_in* scan_en}
-    {scan_out}          {scan_out*}
+    {scan_in, scan_en}  {scan_in[*] scan_en}
+    {scan_out}          {scan_out[*]}
 }
 
-proc worst_port_slack {ports side} {
+proc worst_slack {selections side} {
     set worst ""
-    foreach direction {-from -to} {
-        set paths [find_timing_paths $direction $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    foreach selection $selections {
+        set paths [find_timing_paths {*}$selection -path_delay $side -group_path_count 1 -endpoint_path_count 1]
         foreach path $paths {
             set slack [get_property $path slack]
             if {$worst eq "" || $slack < $worst} { set worst $slack }
@@ -28,11 +29,26 @@ proc worst_port_slack {ports side} {
 # worst setup and hold slack of each group, in ps
 proc port_table {path label} {
     set out [open $path w]
+    set seen {}
     foreach {group patterns} $::port_groups {
-        set ports [get_ports $patterns]
-        set row [list $label $group [worst_port_slack $ports max] [worst_port_slack $ports min]]
-        puts $out [join $row "\t"]
+        set ports {}
+        foreach pattern $patterns {
+            set found [get_ports -quiet $pattern]
+            if {![llength $found]} { error "port_timing: no port matches $pattern" }
+            foreach port $found {
+                set name [get_full_name $port]
+                if {[dict exists $seen $name]} { error "port_timing: $name in [dict get $seen $name] and $group" }
+                dict set seen $name $group
+            }
+            lappend ports {*}$found
+        }
+        set selections [list [list -from $ports] [list -to $ports]]
+        puts $out [join [list $label $group [worst_slack $selections max] [worst_slack $selections min]] "\t"]
     }
+
+    # paths through the block from port to port
+    set selections [list [list -from [all_inputs -no_clocks] -to [all_outputs]]]
+    puts $out [join [list $label {inputs to outputs} [worst_slack $selections max] [worst_slack $selections min]] "\t"]
     close $out
 }
 
