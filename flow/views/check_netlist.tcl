@@ -14,13 +14,22 @@ foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 read_verilog $views/kromeriz_pnc.v
 link_design kromeriz_pnc
 read_spef $views/kromeriz_pnc_$tag.spef
-report_parasitic_annotation
 read_sdc $views/kromeriz_pnc_${mode}_$tag.sdc
+source $::env(PNC_FLOW_DIR)/views/port_timing.tcl
+
+# parasitics on the same drivers as on the database
+set file [open $work/drivers_database_$tag.txt]
+set database [string trim [read $file]]
+close $file
+set netlist [unannotated_drivers]
+if {$netlist ne $database} {
+    error "views-check: unannotated and partly annotated drivers $netlist on the netlist, $database on the database"
+}
+puts "views-check: unannotated and partly annotated drivers $netlist, as on the database"
 
 # ports against their budgets, beside the database's figures
 # The hand-off numbers stand for the project's reference pins, so both must
 # give the same slack within a picosecond.
-source $::env(PNC_FLOW_DIR)/views/port_timing.tcl
 set table $work/check/ports_netlist_${mode}_$tag.txt
 port_table $table netlist
 set database [read_port_table $work/ports_database_${mode}_$tag.txt]

@@ -62,3 +62,12 @@ proc read_port_table {path} {
     close $file
     return $table
 }
+
+# drivers without parasitics, and those with only part of their net
+proc unannotated_drivers {} {
+    with_output_to_variable text { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $text -> none part]} {
+        error "port_timing: no driver count in report_parasitic_annotation"
+    }
+    return [list $none $part]
+}
