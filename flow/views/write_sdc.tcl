@@ -216,6 +216,7 @@ proc render {path first recorded insertion outputs project_lines skipped} {
     set said {}
     set paragraph -1
     set insertion_said 0
+    set exception_said 0
     foreach item $recorded {
         lassign $item command arguments line
         if {$command in $skipped} continue
@@ -268,7 +269,14 @@ proc render {path first recorded insertion outputs project_lines skipped} {
         }
 
         foreach text [budget_lines $command $arguments] { puts $out $text }
-        foreach text [exception_lines $command $arguments $outputs] { puts $out $text }
+        set lines [exception_lines $command $arguments $outputs]
+        if {[llength $lines] && !$exception_said} {
+            puts $out "# A path delay that ignores clock latency takes an output delay without"
+            puts $out "# its reference pin, so at the outputs each bound below is the project's"
+            puts $out "# less the insertion delay that the output delays subtract."
+            set exception_said 1
+        }
+        foreach text $lines { puts $out $text }
     }
     close $out
 }
