@@ -267,13 +267,22 @@ On the outputs the minimum clock-to-output is longer than the database's, by
 up to 167 ps at FF and 342 ps at SS on the AHB-Lite outputs. The top must not
 rely on the models for hold at the block's outputs. It should time the ports
 with the netlist and the parasitics, which agree with the database within
-0.1 ps in func mode.
+0.1 ps in both modes.
 
 The hand-off constraints need no file beside them. Each input delay is the
 budget plus the insertion delay of the register nearest the mean, and each
 output delay the budget less it, so the clocks must be propagated through
 the block's tree. The kit has one set of extraction rules, so both
 parasitics files hold the same values.
+
+A maximum delay set with ``-ignore_clock_latency`` takes an output delay at
+its budget alone, without the insertion delay that the output delays here
+subtract. The bound on ``rst_n`` and the bounds between ``clk`` and ``hclk``
+are of this kind, so each is followed by a bound on the same paths to the
+outputs of each clock, less that clock's insertion delay. In shift mode
+``rst_n`` reaches the core outputs through the reset bypass, and without
+these bounds its paths would have 373.5 ps (SS) more slack than on the
+block's database.
 
 Open items
 ----------
@@ -295,9 +304,5 @@ The block is not signed off. These items are open:
   of slew at TT. Both came from the port-register balance.
 * Equivalence of the RTL and the netlist is not proved: 974 of 9,830
   registers' next states differ, and the cause is not found.
-* In shift mode, the hand-off constraints give some port groups more setup
-  slack than the project's constraints on the database, by exactly the late
-  insertion delay of ``clk`` (373.5 ps at SS, 242.1 ps at FF). The cause is
-  not found, and ``make views-check`` fails on it.
 * No top has yet routed to the notched pins of the abstract, and no DRC has
   been run on the abutment at the south edge.
