@@ -188,6 +188,14 @@ Other checks of the project
        functional mode with extracted parasitics, and no exception other
        than the mode's case analysis on ``scan_en`` and ``test_mode``
        touches these paths
+   * - hand-off views
+     - ``make views-check``
+     - every view present, the GDS as large as the abstract, every signal
+       pin on the south edge and clear of the obstructions in the pin order
+       file's order, both models linked in a top, as many drivers without
+       parasitics on the netlist as on the database, and the netlist with
+       its SPEF and the hand-off SDC within 1 ps of the database's port
+       slack with the project SDC, in both modes at SS and FF
 
 Each of these checks has been seen to fail. The scan shift and the
 floorplan check were run on a placed database with one scan link cut by
@@ -201,6 +209,17 @@ swapped to their SLVT twins and an M8 shape added to the ``dm_valid`` pin. It
 failed both items, with an SLVT share of 56.00% against 32% and one signal
 shape on M8/M9 (``dm_valid pin M8``), and ended with ``TARGETS FAIL``. The
 unbroken database passes.
+
+The views check was run on copies of the route-3 views, each damaged in one
+way by ``tests/bad/damage_views.py``, and stopped on every one. A dropped FF
+model gave ``views-check: missing kromeriz_pnc_ff.lib``, and ``clk`` moved
+1 um north gave ``clk off the south edge, clk under an obstruction``. The
+abstract as ``write_abstract_lef`` writes it, with one M5 obstruction over
+the outline, gave ``under an obstruction`` for each of the 265 signal pins.
+With 34,845 of the 69,690 nets dropped from the SS SPEF, which the reader
+takes without an error, the check reported ``unannotated and partly
+annotated drivers 35116 0 on the netlist, 271 0 on the database``. The
+undamaged views pass.
 
 Port-register arrival is held by sign-off's clocks check alone. The clock
 arrival of every tree group, which ``make clock-groups`` reports, is a figure

@@ -17,10 +17,17 @@ netlist, the gate-level bench, crossings and constraints, and left rtl,
 slack (hold at FF and in shift mode), clocks and electrical open. Its
 port-register balance, which caused the clock misses, is out of the flow
 since; the flow as committed has not been run to GDS yet. Every open item
-stands in `signoff/pending`. `make views` wrote the hand-off views of
-route-3 under `build/views` (abstract LEF, SS and FF Liberty each from a
-session of its own, netlist, SPEF, GDS, SDC and pin order); they are not
-committed, and no view of the committed flow exists yet.
+stands in `signoff/pending`.
+
+`make views` writes the hand-off views from the final database into
+`build/views`: the GDS, the abstract LEF with a notch at every pin, the
+netlist without taps and fillers, the pin order file, a timing model and a
+SPEF for each of SS and FF, and the SDC of the func and shift modes at SS and
+FF. `make views-check` reads every view back and holds the port slack of the
+netlist with its SPEF and the hand-off SDC to within 1 ps of the database's
+with the project SDC. Both ran on the final database of route-3 and passed
+(run record views-readback). The views are not committed, and none has been
+written yet from the flow as committed.
 
 ## Targets
 
