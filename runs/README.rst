@@ -91,3 +91,25 @@ with it.
      - 69,392
      - 9,400
      - route-3.rst
+   * - route-4
+     - 2be60d5 (flow 9632516)
+     - detailed route pass 2, stopped
+     - +1.68 (global route)
+     - 0.0
+     - 15 ps margin met (global route)
+     - 0
+     - 13,524 after pass 1, 1,294 after pass 2
+     - 69,240
+     - 9,737
+     - route-4.rst
+   * - place-4
+     - 2be60d5 (flow 94999f0 and trials)
+     - global route
+     - +0.15 (global route)
+     - 0.0
+     - +15.02 (global route, FF)
+     - 0
+     - not routed
+     - 66,558
+     - 9,569
+     - place-4.rst
