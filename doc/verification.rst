@@ -196,6 +196,10 @@ Other checks of the project
        parasitics on the netlist as on the database, and the netlist with
        its SPEF and the hand-off SDC within 1 ps of the database's port
        slack with the project SDC, in both modes at SS and FF
+   * - untouched wiring after the ECO stage
+     - ``make eco-wire-check`` (run by the ECO stage)
+     - the wire and special-wire shapes of every net that the ECO did not
+       list as rerouted are exactly those the router left
 
 Each of these checks has been seen to fail. The scan shift and the
 floorplan check were run on a placed database with one scan link cut by
@@ -224,6 +228,12 @@ undamaged views pass.
 Port-register arrival is held by sign-off's clocks check alone. The clock
 arrival of every tree group, which ``make clock-groups`` reports, is a figure
 for the tree and not a check.
+
+The wiring check of the ECO stage was run on route-3's routed database
+against a copy from ``tests/bad/eco_drop_wire.py`` with the wire of net
+``_036139_`` destroyed. It reported ``_036139_: wiring changed (8 shapes
+before, 0 after)`` and ``FAIL``, and passed the database against itself
+(69,833 nets).
 
 The ready-path check was run on the routed database of run route-3 with
 copies of the functional constraints written by

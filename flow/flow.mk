@@ -23,7 +23,7 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_STAGE = python3 $(FLOW_ROOT)/scripts/flow_stage.py --work $(FLOW_WORK) \
 	--config $(FLOW_SOURCE)/config.mk --setting "$(FLOW_RTL) $(FLOW_HOME)"
 
-.PHONY: synth floorplan place cts grt route final layout-pictures flow-ci flow-checks flow-units flow-report print-placed-odb
+.PHONY: synth floorplan place cts grt route eco final layout-pictures flow-ci flow-checks flow-units flow-report print-placed-odb
 
 synth:
 	$(FLOW_STAGE) yosys \
@@ -64,11 +64,14 @@ grt: cts
 
 route: grt
 	$(FLOW_STAGE) route --after grt \
-		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-		--run "$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc"
+		--outputs $(FLOW_RESULTS)/5_2_route_pre_eco.odb \
+		--run "$(FLOW_ORFS) do-5_2_route && \
+			cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_pre_eco.odb"
 
-final: route
-	$(FLOW_STAGE) final --after route \
+include $(FLOW_SOURCE)/eco.mk
+
+final: eco
+	$(FLOW_STAGE) final --after eco \
 		--inputs $(FLOW_SCRIPTS)/final_pre.tcl \
 		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 		--run "$(FLOW_ORFS) do-finish do-gds"

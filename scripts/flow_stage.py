@@ -21,6 +21,7 @@ SECTIONS = {
     "cts": "clock tree",
     "grt": "routing",
     "route": "routing",
+    "eco": "routing",
     "final": "final",
 }
 LABELS = {label for label in SECTIONS.values() if label}

@@ -81,9 +81,11 @@ database and the floorplan check.
 | `make bench` | sign-off's lock, design and bench checks |
 | `make mutants` | the same with mutants |
 | `make xprop` | four-state simulation after reset |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages under `build/flow`; each reruns only when its inputs' content changed |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages under `build/flow`; each reruns only when its inputs' content changed; `eco` repairs what routing left on the router's database, routes only the changed nets and checks that every other net's wiring is unchanged |
 | `make layout-pictures` | layout and congestion pictures of the final database |
-| `make check-targets` | own checks of SLVT share, port-register arrival and signal layers |
+| `make check-targets` | own checks of SLVT share and signal layers |
+| `make clock-groups` | clock arrival and skew by tree group, per clock and corner |
+| `make ready-path` | the ready-to-enable path at SS with no exception |
 | `make early` | early sign-off on the placed database |
 | `make signoff` | GDS, then the own checks (four-state reset, scan shift, floorplan, targets) and the whole sign-off run; every step runs, failures are listed at the end |
 
