@@ -233,6 +233,13 @@ estimate_parasitics -placement
 source $::env(PNC_FLOW_DIR)/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 
+# The reorder moves the scan port gates to the new chain ends, so the
+# test_mode net is repaired again with its case analysis lifted (route-5:
+# 547 ps of slew at scan_in_gate_2/B without it).
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
+
 # setup, then hold, at both corners
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

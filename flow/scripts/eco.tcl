@@ -106,8 +106,12 @@ global_route -start_incremental
 
 # Slew and capacitance are repaired ahead of hold. Once hold buffers have
 # changed nets, repair_design stops on their stale global routes (RSZ-0074).
+# The test_mode net to the scan port gates is constant in the flow mode and
+# would be passed over, so its case analysis is lifted for this repair.
 time_mode flow
+unset_case_analysis [get_ports test_mode]
 repair_design -verbose
+time_mode flow
 
 # hold repair, flow mode then shift mode
 repair_timing -hold -hold_margin $hold_margin -verbose
