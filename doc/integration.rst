@@ -7,10 +7,10 @@ carrier. This note gives what the top needs beyond the interface manual: the
 placement of the copies, the supplies, the clocks and resets, the test ports,
 the views and the items still open.
 
-The figures below come from the routed database of run route-3 and its
-sign-off run, and were measured by ``make views`` and ``make views-check``
-unless another run is named. They will change when the views are written
-again from the final database.
+The figures below come from the final database of run route-5 (the flow of
+commit 2763b29 on the RTL of commit 2be60d5) and its sign-off run, and were
+measured by ``make views`` and ``make views-check`` unless another source is
+named. They will change when the views are written from a later run.
 
 Instances
 ---------
@@ -81,10 +81,11 @@ a ``VSS`` strap. The top joins every strap from its own grid.
 
 The modem's static IR drop budget is 2% of the supply per rail, counted from
 the supply to the cells. The drops of the two levels add. The block's own
-drop, fed at its M9 pins, was 1.09% (6.90 mV at SS) at 80.5 mW with the bench
-workload (route-3 sign-off). The top's grid must therefore keep the drop at
-the block's M9 pins within the remaining 0.91%, about 5.7 mV, with both
-copies drawing their power.
+drop, fed at its M9 pins, is 1.17% (7.38 mV at SS) on ``VSS`` and 0.85%
+(5.35 mV) on ``VDD``, at 84.9 mW with the bench workload, of which 54.2 mW is
+drawn by the macros (route-5 sign-off). The top's grid must therefore keep
+the drop at the block's M9 pins within the remaining 0.83%, about 5.2 mV,
+with both copies drawing their power.
 
 Clocks
 ------
@@ -96,7 +97,7 @@ from the mean clock arrival at the block's registers. To balance, the top
 delivers the clock to the block's pin earlier than to the neighbours'
 registers by the block's insertion delay.
 
-.. list-table:: Clock insertion delay from the block's pin, func mode (route-3)
+.. list-table:: Clock insertion delay from the block's pin, func mode (route-5)
    :header-rows: 1
 
    * - Clock
@@ -107,38 +108,43 @@ registers by the block's insertion delay.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 8,635
-     - 341.3
-     - 293.8 to 403.2
-     - 109.4
+     - 8,622
+     - 343.4
+     - 310.7 to 376.5
+     - 65.8
    * - ``clk``
      - FF
-     - 8,635
-     - 220.7
-     - 191.4 to 263.9
-     - 72.5
+     - 8,622
+     - 224.2
+     - 202.5 to 249.9
+     - 47.4
    * - ``hclk``
      - SS
      - 915
-     - 131.8
-     - 127.2 to 141.1
-     - 13.9
+     - 180.5
+     - 166.6 to 196.9
+     - 30.3
    * - ``hclk``
      - FF
      - 915
-     - 77.2
-     - 72.6 to 86.6
-     - 14.0
+     - 110.6
+     - 99.0 to 122.1
+     - 23.1
 
-Skew is the spread between the earliest and the latest register. The
-hand-off constraints take the late and early arrival of the register nearest
-the mean, which with the derates of the specification are 367.0 and 315.6 ps
-for ``clk`` at SS, 236.3 and 205.1 ps at FF, 141.9 and 121.8 ps for ``hclk``
-at SS and 82.9 and 71.6 ps at FF.
+Skew is the spread between the earliest and the latest register. The means
+equal the clock arrivals of the route-5 sign-off run, which gives 266.9 ps
+for ``clk`` and 134.9 ps for ``hclk`` at TT, a corner for which no views are
+written. The port registers of ``clk`` lie within 15.4 ps of the mean at SS,
+against the 44.45 ps that sign-off allows.
+
+The hand-off constraints take the late and early arrival of the register
+nearest the mean, which with the derates of the specification are 368.5 and
+318.3 ps for ``clk`` at SS, 239.9 and 208.4 ps at FF, 193.7 and 167.3 ps for
+``hclk`` at SS and 118.5 and 102.7 ps at FF.
 
 In shift mode the timer passes no clock edge through a clock gate whose test
 enable is held high, so the insertion delay of ``clk`` is measured there over
-the 5,960 registers outside the gated branches: 347.5 ps at SS and 225.7 ps at
+the 5,947 registers outside the gated branches: 340.6 ps at SS and 223.3 ps at
 FF. ``hclk`` is the same in both modes.
 
 Resets
@@ -195,25 +201,32 @@ every chain and opens every clock gate through its test enable. Both clocks
 run at 10 ns in shift mode, and every port, the scan ports included, has a
 budget of 2 ns.
 
-.. list-table:: Scan chains (route-3, ``make scan-shift``)
+.. list-table:: Scan chains (route-5, ``make scan-shift``)
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
      - Data at ``scan_out``
-   * - 0 to 6
+   * - 0 to 5
      - ``clk``
-     - 1,233 each
-     - inverted
+     - 1,232 each
+     - as shifted in
+   * - 6
+     - ``clk``
+     - 1,226
+     - as shifted in
    * - 7
      - ``hclk``
      - 912
      - as shifted in
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 9,543 scan flops are
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 9,530 scan flops are
 every flop but the synchronizers. ASAP7 scan flops have only an inverted
-output, so a chain inverts when it holds an odd number of inversions.
+output, so a chain inverts when it holds an odd number of inversions. Every
+chain of route-5 holds an even number, so none inverts. The polarity changes
+with the chain lengths, and the test program must take it from the run that
+the views come from.
 
 Views
 -----
@@ -261,10 +274,12 @@ constant in them and the scan ports carry no arc. Shift-mode timing at the
 top needs the netlist with its parasitics and the shift constraints.
 
 The models are optimistic at the ports. Against the block's own timing on
-its database, they gave each port group up to 36 ps more setup slack, and
-5 to 24 ps more hold slack on the inputs, at SS and FF (route-3, func mode).
-On the outputs the minimum clock-to-output is longer than the database's, by
-up to 167 ps at FF and 342 ps at SS on the AHB-Lite outputs. The top must not
+its database, they gave each port group up to 45 ps more setup slack, and
+4 to 24 ps more hold slack on the inputs, at SS and FF (route-5, func mode).
+The one exception is setup on the AHB-Lite outputs at FF, where the model has
+1.2 ps less slack. On the outputs the minimum clock-to-output is longer than
+the database's, by up to 186 ps at FF and 367 ps at SS on the AHB-Lite
+outputs. The top must not
 rely on the models for hold at the block's outputs. It should time the ports
 with the netlist and the parasitics, which agree with the database within
 0.1 ps in both modes.
@@ -281,28 +296,31 @@ subtract. The bound on ``rst_n`` and the bounds between ``clk`` and ``hclk``
 are of this kind, so each is followed by a bound on the same paths to the
 outputs of each clock, less that clock's insertion delay. In shift mode
 ``rst_n`` reaches the core outputs through the reset bypass, and without
-these bounds its paths would have 373.5 ps (SS) more slack than on the
-block's database.
+these bounds its paths would have more slack than on the block's database by
+the late insertion delay of ``clk`` (365.6 ps at SS).
 
 Open items
 ----------
 
-The block is not signed off. These items are open:
+The block is not signed off. Setup and hold are met in both modes at SS, TT
+and FF, with a worst hold slack of 0.2 ps at FF (route-5 sign-off). These
+items are open:
 
-* The views are of route-3. The port-register balance and the 30 um leaf
-  clusters of that run have been taken out since, and the flow as committed
-  has not been run to GDS. Every view and figure here must be written again
-  from the final database.
-* Hold at FF misses by 23.1 ps on eight macro write-data pins inside the
-  block (route-3 sign-off). The timing models do not show it.
-* In shift mode, hold from ``scan_in[2]`` to the first flop of chain 2 misses
-  by 49.6 ps. Until it is mended the tester must hold ``scan_in[2]`` at
-  least 50 ps past the shift clock edge at the block's pin.
-* ``scan_en`` reaches two clock gates with 338 ps of slew against 320 ps.
-* The port registers of route-3 were 47.5 ps early against the mean, beyond
-  the 44.45 ps that sign-off allows, and 169 clock pins had more than 60 ps
-  of slew at TT. Both came from the port-register balance.
-* Equivalence of the RTL and the netlist is not proved: 974 of 9,830
-  registers' next states differ, and the cause is not found.
+* The views are of route-5. The flow as committed has since gained an ECO
+  stage after routing, and repairs the ``test_mode`` net again after the
+  chain reorder. It has not been run to GDS, so the views and the figures
+  here must be written again from its final database.
+* One clock pin, ``lanes[0].u_lane.sample[3]/CLK``, has 78.2 ps of slew at
+  TT against 60 ps (route-5 sign-off). Its tree node drives registers and a
+  lower buffer, and the leaf cut passes over it. Every other clock pin is
+  within the limit.
+* ``test_mode`` reaches three scan port gates with up to 547 ps of slew at SS
+  against 320 ps, at ``scan_in_gate_2/B`` and ``scan_out_gate_1/B`` among
+  them (route-5 sign-off). The chain reorder moved these gates after the
+  net had been repaired.
+* Equivalence of the RTL and the netlist is proved with ``scan_en`` and
+  ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
+  compare points rest on 64 random runs of 20,000 cycles rather than on a
+  proof (route-5 sign-off).
 * No top has yet routed to the notched pins of the abstract, and no DRC has
   been run on the abutment at the south edge.
