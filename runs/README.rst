@@ -8,7 +8,7 @@ record in this folder.
 
 ``signoff.csv`` is written by the sign-off run itself (``make signoff
 SIGNOFF_ARGS=--record``, that is ``signoff run --record``), and holds the
-main figures of run route-3; sign-off's record check compares later runs
+main figures of run route-5; sign-off's record check compares later runs
 with it.
 
 .. list-table::
@@ -113,3 +113,14 @@ with it.
      - 66,558
      - 9,569
      - place-4.rst
+   * - route-5
+     - 2be60d5 (flow 2763b29)
+     - GDS, whole sign-off run, recorded
+     - +28.4 (sign-off)
+     - 0.0
+     - +0.2 (sign-off, FF); +0.2 in shift mode
+     - 0
+     - 0 router, 0 deck
+     - 65,687
+     - 9,271
+     - route-5.rst

@@ -8,16 +8,17 @@ through a three-tap circular deconvolution towards the demapper. It is one
 flat ASAP7 hard macro at 1.125 GHz, built with OpenROAD-flow-scripts and the
 project's own floorplan, grid, scan, clock-tree and repair hooks.
 
-The block is **not signed off**. The specification, the reference model, the
-RTL at full size, the testbench and the flow to GDS are in, and the RTL is
-frozen (see the specification, section RTL freeze). The latest whole
-sign-off run on a routed GDS (route-3) passed 22 checks, among them drc,
-lvs, routing, grid, IR drop, power, equivalence with the synthesized
-netlist, the gate-level bench, crossings and constraints, and left rtl,
-slack (hold at FF and in shift mode), clocks and electrical open. Its
-port-register balance, which caused the clock misses, is out of the flow
-since; the flow as committed has not been run to GDS yet. Every open item
-stands in `signoff/pending`.
+The block is **not signed off**. Run route-5, the flow of commit 2763b29
+built from an empty build folder on the RTL frozen at 2be60d5, passed 24
+sign-off checks, among them slack (setup and hold in both modes at every
+corner), rtl, equiv, gatesim, crossings, structure, drc, lvs, routing, grid,
+ir, power, coverage, mutants and goals. Two classes stay open, each on a few
+pins: clocks (78.2 ps of clock slew at TT on one register clock pin, against
+60 ps) and electrical (547 ps of slew on the `test_mode` net at three scan
+port gates, against 320 ps). Both stand in `signoff/pending` with their
+causes. The flow has since gained a repair of the `test_mode` net after the
+chain reorder and an ECO stage between routing and fill, and neither has
+been through a whole run to GDS and sign-off yet.
 
 `make views` writes the hand-off views from the final database into
 `build/views`: the GDS, the abstract LEF with a notch at every pin, the
@@ -25,39 +26,48 @@ netlist without taps and fillers, the pin order file, a timing model and a
 SPEF for each of SS and FF, and the SDC of the func and shift modes at SS and
 FF. `make views-check` reads every view back and holds the port slack of the
 netlist with its SPEF and the hand-off SDC to within 1 ps of the database's
-with the project SDC. Both ran on the final database of route-3 and passed
-(run record views-readback). The views are not committed, and none has been
-written yet from the flow as committed.
+with the project SDC. Both ran on the final database of route-5 and passed.
+The views are not committed.
 
 ## Targets
 
-![routed layout](runs/route-3.png)
+![routed layout of route-5](runs/layout-small.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with OCV | 889 ps | +23.0 ps setup, routed, sign-off | route-3 |
-| Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-3 |
-| Hold, every corner | 0 ps | -23.1 ps at FF on 8 macro write-data pins; +5.9 ps at SS, +4.3 ps at TT | route-3 |
-| Shift mode | 10 ns, 2 ns port budgets | setup +622 ps; hold -49.6 ps at `scan_in[2]` | route-3 |
-| Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-3 sign-off, bench |
-| Sweep rate at 75% ready | equal to the ready share | 76% at 76% in the sign-off run's draw, every subcarrier once | route-3 sign-off, bench |
-| Outline | 1.3 to 1, long edge south | 300.834 x 231.390 um core (1.300), 302.994 x 233.550 um die | route-3 |
-| Starting utilization | 53% | 52.88% at floorplan | route-3 |
-| Placed cells | about 50,000 | 69,392 and 8,908 taps after routing, one lane | route-3 |
-| SLVT share | at most 32% | 12.21% | route-3 |
-| Scan chains | 8, at most 1,500 flops | 1,233 at most, all shifted intact on the routed netlist | route-3 |
-| Coverage | 90% lines and branches | 98.1% and 96.8% | route-3 sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route-3 sign-off |
-| Static IR drop | 2% per rail | 1.09% | route-3 |
-| Power, SS, bench workload | none set | 80.5 mW, of it 54.2 mW in the macros | route-3 |
-| Signal layers | M2 to M7 | M2 to M7 only, supply alone on M8 and M9 | route-3 |
-| Clock slew at TT | 60 ps | 297 ps on 169 pins (route-3, from the balance taken out since); 118 ps on 34 pins (route-2) | route-3, route-2 |
-| Port registers | within 30 ps of mean clock arrival | 47.5 ps early (route-3, balance); 36.1 ps late (route-2) | route-3, route-2 |
-| DRC, LVS | no error beyond a stock block's | 0 router violations; deck clean on 149 of 744 windows; LVS pins and nets match | route-3 |
-| RTL against netlist | proved equal | 974 of 9,830 registers differ (open, cause not found) | route-3 |
+| Core clock, SS with OCV | 889 ps | +28.4 ps setup, routed, sign-off | route-5 |
+| Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-5 |
+| Hold, every corner | 0 ps | +0.2 ps at FF, +13.7 ps at SS, +9.0 ps at TT | route-5 |
+| Shift mode | 10 ns, 2 ns port budgets | setup +613 ps; hold +0.2 ps at FF | route-5 |
+| Ready-to-enable path, SS, no exception | 0 ps | see `runs/ready-path.rst` | route-3, route-5 |
+| Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-5 sign-off, bench |
+| Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1), every subcarrier once and in order | route-5 sign-off, bench |
+| Outline | 1.3 to 1, long edge south, frozen | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) | route-5 |
+| Starting utilization | 53% | 52.89% at floorplan | route-5 |
+| Placed cells | about 50,000 | 65,687 after routing, one lane | route-5 |
+| SLVT share | at most 32% | 13.50% | route-5 |
+| Scan chains | 8, at most 1,500 flops | 1,232 at most, all shifted intact on the routed netlist | route-5 |
+| Coverage | 90% lines and branches | 98.1% and 96.8% | route-5 sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route-5 sign-off |
+| Static IR drop | 2% per rail | 1.17% | route-5 |
+| Power, SS, bench workload | none set | 84.9 mW, of it 54.2 mW in the macros | route-5 |
+| Signal layers | M2 to M7 | M2 to M7 only, supply alone on M8 and M9 | route-5 |
+| Clock skew | derived in the specification | 65.8 ps (route-3: 109.4 ps) | route-5 |
+| Port registers | within 5% of the period of the mean (44.45 ps) | 30.5 ps | route-5 |
+| Clock slew at TT | 60 ps | 78.2 ps on 1 of 9,537 pins (route-3: 169 pins) | route-5 |
+| Slew, every net | 320 ps | 547 ps on 3 `test_mode` pins at scan port gates | route-5 |
+| DRC, LVS | no error beyond a stock block's | 0 router violations; deck clean on its sample of windows; LVS pins and nets match | route-5 |
+| RTL against netlist | proved equal | no register differs; 23 of 29,600 points rest on random cycles | route-5 |
 
 Figures name the run in `runs/` that produced them, and each run names its
 RTL commit. Open misses are listed in `signoff/pending`.
+
+## Release
+
+Release 1.0 has not been made. The release run (`signoff run
+signoff/kromeriz_pnc.toml --release`) needs an empty pending list, and two
+classes are open. The last full run is route-5 (flow 2763b29, RTL 2be60d5),
+and its figures above are the block's current state.
 
 ## Tools
 
@@ -87,7 +97,8 @@ database and the floorplan check.
 | `make clock-groups` | clock arrival and skew by tree group, per clock and corner |
 | `make ready-path` | the ready-to-enable path at SS with no exception |
 | `make early` | early sign-off on the placed database |
-| `make signoff` | GDS, then the own checks (four-state reset, scan shift, floorplan, targets) and the whole sign-off run; every step runs, failures are listed at the end |
+| `make signoff` | GDS, then the own checks (four-state reset, scan shift, floorplan, targets), the whole sign-off run and the ready-path check on sign-off's SS parasitics; every step runs, failures are listed at the end |
+| `make views`, `make views-check` | hand-off views of the final database, and their read-back |
 
 `build/` is a scratch folder and is never committed.
 
