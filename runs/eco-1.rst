@@ -139,6 +139,28 @@ Not done
   ``tests/bad/eco_drop_wire.py`` with the wire of ``_036139_`` destroyed
   (``wiring changed (8 shapes before, 0 after)``). It has not run on an ECO
   output.
-- ``make eco`` itself was not run: ``flow.mk`` and ``scripts/flow_stage.py``
-  do not know the stage yet.
+- The flow now runs the stage between routing and fill (``make eco``), but
+  no run has passed through it yet.
 - Sign-off has not judged an ECO database.
+
+On route-5's routed database
+----------------------------
+
+The stage was run twice more on route-5's router output, with the repair of
+the ``test_mode`` net added. Extracted, the database had 28.4 ps of setup at
+SS and 0.2 ps of hold at FF in the flow mode, 4.1 ps in the shift view. The
+repair added 50 cells (hold buffers to the 10 ps margin, and buffers on the
+``test_mode`` net) and left 97 nets to route again.
+
+- The first try ran beside a whole sign-off run, and the kernel stopped the
+  stage's OpenROAD for want of memory as the router started.
+- The second try ran beside sign-off and the run of the flow's own checks at
+  4 threads. Its router counted 0 violations through the first fifth of its
+  first pass, after about 30 minutes and at 23.5 GB, and was stopped there
+  for lack of time. The first pass of this router visits every region of the
+  die, however few nets are open, so at 4 threads it runs about as long as
+  the full route's first pass at 10.
+
+No ECO output has been routed to the end, checked for untouched wiring or
+judged by sign-off. The stage needs the machine to itself, and about as long
+as the routing stage.
