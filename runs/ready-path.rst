@@ -144,12 +144,28 @@ exception added by ``tests/bad/ready_exception.py``.
      - the case analysis on the sweep control's clock gate, and the endpoint
        that it cut
 
+Route-5
+-------
+
+On route-5's final database, with the parasitics that sign-off extracted at
+SS (``make ready-path READY_SPEF=build/signoff/kromeriz_pnc/parasitics/SS.spef``,
+as ``make signoff`` calls it):
+
+::
+
+   far bank u_buf_l0_s0_even: 14 endpoints, setup +102.8 ps, hold +369.7 ps
+   far bank u_buf_l1_s1_odd: 14 endpoints, setup +106.0 ps, hold +394.7 ps
+   exceptions: none on these paths
+   READY PATH PASS: 171 endpoints, worst setup +83.8 ps, worst hold +43.0 ps, 0 failures
+
+The worst setup end is now ``u_slot_ctrl.state_q[0]`` (+83.8 ps, 18 stages);
+the worst bank is ``u_buf_l0_s0_even`` at ``addr_in[9]`` (+102.8 ps, 10
+stages over 183 um). The clock gates of the east pair of layer 1 lie 331 um
+of wire from ``ready_q`` and keep 106 to 125 ps.
+
 Not run
 -------
 
-Only SS was checked. Hold at FF, where route-3 misses on eight macro
-write-data pins, and the shift mode are left to sign-off. The recipe of
-``make signoff`` does not call the target yet, so the check has run only on
-route-3's database, through ``make -f scripts/ready_path.mk``. The committed flow has not been taken to
-GDS, so no ``6_final.spef`` from the flow's own final stage has been read.
-The slack was not compared with sign-off's own timing report.
+Only SS is checked here. Hold at FF and the shift mode are left to sign-off,
+which passed both on route-5. The slack was not compared path by path with
+sign-off's own timing report.

@@ -29,8 +29,16 @@ Sign-off
 
 The first run failed only on the pending rows of slack and rtl, under which
 nothing failed any more. The rows were taken out and the run was made again
-with ``--record`` on the same database; its verdict is given in the runs
-table.
+with ``--record`` on the same database:
+
+::
+
+   SIGNOFF OPEN kromeriz_pnc (not signed off): 26 passed; open: clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The ready-path check passed on the same database with sign-off's SS
+parasitics (worst setup +83.8 ps over 171 ends, no exception; see run
+ready-path).
 
 .. list-table::
    :header-rows: 1

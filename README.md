@@ -9,8 +9,8 @@ flat ASAP7 hard macro at 1.125 GHz, built with OpenROAD-flow-scripts and the
 project's own floorplan, grid, scan, clock-tree and repair hooks.
 
 The block is **not signed off**. Run route-5, the flow of commit 2763b29
-built from an empty build folder on the RTL frozen at 2be60d5, passed 24
-sign-off checks, among them slack (setup and hold in both modes at every
+built from an empty build folder on the RTL frozen at 2be60d5, ended with
+`SIGNOFF OPEN`: 26 sign-off checks passed, among them slack (setup and hold in both modes at every
 corner), rtl, equiv, gatesim, crossings, structure, drc, lvs, routing, grid,
 ir, power, coverage, mutants and goals. Two classes stay open, each on a few
 pins: clocks (78.2 ps of clock slew at TT on one register clock pin, against
@@ -39,7 +39,7 @@ The views are not committed.
 | Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-5 |
 | Hold, every corner | 0 ps | +0.2 ps at FF, +13.7 ps at SS, +9.0 ps at TT | route-5 |
 | Shift mode | 10 ns, 2 ns port budgets | setup +613 ps; hold +0.2 ps at FF | route-5 |
-| Ready-to-enable path, SS, no exception | 0 ps | see `runs/ready-path.rst` | route-3, route-5 |
+| Ready-to-enable path, SS, no exception | 0 ps | +83.8 ps worst of 171 ends; far banks +102.8 ps (west) and +106.0 ps (east); no exception | route-5 |
 | Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-5 sign-off, bench |
 | Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1), every subcarrier once and in order | route-5 sign-off, bench |
 | Outline | 1.3 to 1, long edge south, frozen | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) | route-5 |
