@@ -18,7 +18,9 @@ pins: clocks (78.2 ps of clock slew at TT on one register clock pin, against
 port gates, against 320 ps). Both stand in `signoff/pending` with their
 causes. The flow has since gained a repair of the `test_mode` net after the
 chain reorder and an ECO stage between routing and fill, and neither has
-been through a whole run to GDS and sign-off yet.
+been through a whole run to GDS and sign-off yet. The ECO stage's router
+needs about 30 GB and about as long as the routing stage, so `make signoff`
+wants the machine to itself (run record eco-1).
 
 `make views` writes the hand-off views from the final database into
 `build/views`: the GDS, the abstract LEF with a notch at every pin, the
