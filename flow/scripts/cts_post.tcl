@@ -44,6 +44,11 @@ proc register_leaves {root} {
 # first gets a copy of the leaf driver, fed from the same node, and every
 # driver stands at the median of its part. The parts stay at one level of the
 # tree, so their arrivals stay together.
+# A tree node can drive registers as well as lower buffers (route-5: one
+# register 46 um from a BUFx12f that drives 15 buffers, 78.2 ps of clock slew
+# at TT). Where such a register lies farther than 40 um from its driver, the
+# node's registers move to copies of the driver, fed from the same node and
+# cut as above; the lower buffers stay where they are.
 set microns [$block getDbUnitsPerMicron]
 set span_limit [expr {40 * $microns}]
 
@@ -79,6 +84,7 @@ proc split_sinks {sinks limit} {
 
 set moved 0
 set added 0
+set mixed 0
 set leaves {}
 foreach inst [$block getInsts] {
     if {[string match clkbuf_* [$inst getName]]} {
@@ -102,13 +108,12 @@ foreach inst $leaves {
         if {[string match BUF* $sink_master] || [string match *INV* $sink_master]} {
             if {[[$sink findITerm Y] getNet] ne "NULL"} {
                 set leaf 0
-                break
             }
             continue
         }
         lappend sinks [list $iterm [pin_centre $iterm]]
     }
-    if {!$leaf || [llength $sinks] == 0} {
+    if {[llength $sinks] == 0} {
         continue
     }
 
@@ -116,6 +121,24 @@ foreach inst $leaves {
     set half_width [expr {[$master getWidth] / 2}]
     set half_height [expr {[$master getHeight] / 2}]
     set index 0
+    if {!$leaf} {
+        # a node with lower buffers: its registers move only when one is far
+        lassign [$inst getLocation] driver_x driver_y
+        set driver_x [expr {$driver_x + $half_width}]
+        set driver_y [expr {$driver_y + $half_height}]
+        set far 0
+        foreach sink $sinks {
+            lassign [lindex $sink 1] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $span_limit} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+        set index 1
+        incr mixed
+    }
     foreach part [split_sinks $sinks $span_limit] {
         set xs {}
         set ys {}
@@ -152,7 +175,7 @@ foreach inst $leaves {
         incr index
     }
 }
-puts "clock tree: $moved leaf drivers moved, $added leaf drivers added"
+puts "clock tree: $moved leaf drivers moved, $added leaf drivers added, registers of $mixed inner nodes moved"
 
 # memories back on the register tree
 # Each macro gets its own clock buffer at its clock pin, fed two levels above
