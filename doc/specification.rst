@@ -594,8 +594,13 @@ fed from the tree node two levels above the register leaf nearest the pin,
 so the macro is clocked about one buffer ahead of its registers and no
 register leaf reaches into a channel. Leaf buffers that the tree builder
 legalized far from their registers (up to 100 um up a macro channel in
-route-3) are moved to the centre of their sinks. The skew targets of the tree
-are derived under Clock skew below.
+route-3) are moved to the centre of their sinks, and a leaf whose registers
+span more than 40 um (half perimeter) is cut into parts, each with a copy of
+the leaf driver fed from the same node. Where a node of the tree drives
+lower buffers and registers too, and one of those registers lies more than
+40 um from the driver, its registers move to such copies (route-5 left one
+register 46 um from a driver of 15 buffers, with 78.2 ps of clock slew at
+TT). The skew targets of the tree are derived under Clock skew below.
 
 Signals route on M2 to M7. M8 and M9 carry only the power grid, and the
 block's supply pins are M9 straps. The grid runs M1 and M2 rails, M5 straps
