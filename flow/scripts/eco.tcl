@@ -7,9 +7,10 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The hold margin covers the rerouted wires of the changed nets, which are
-# estimated until the router has drawn them, and the few picoseconds by which
-# hold at the top is worse than in the block alone.
+# Once a miss starts a repair, the hold margin covers the rerouted wires of
+# the changed nets, which are estimated until the router has drawn them, and
+# the few picoseconds by which hold at the top is worse than in the block
+# alone.
 set hold_margin 10
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
 
@@ -87,6 +88,31 @@ proc net_pins {} {
     return $pins
 }
 
+# Misses of a bar on the extracted database: hold in either mode or setup in
+# the flow mode below 0 at either corner, and slew or capacitance over the
+# limits with test_mode's case lifted, as its repair below sees them.
+proc count_misses {} {
+    set misses 0
+    foreach mode {flow shift} {
+        time_mode $mode
+        foreach corner $::env(CORNERS) {
+            set scene [sta::find_scene $corner]
+            if {[sta::worst_slack_scene $scene min] < 0} {
+                incr misses
+            }
+            if {$mode eq "flow" && [sta::worst_slack_scene $scene max] < 0} {
+                incr misses
+            }
+        }
+    }
+    time_mode flow
+    unset_case_analysis [get_ports test_mode]
+    incr misses [sta::max_slew_violation_count]
+    incr misses [sta::max_capacitance_violation_count]
+    time_mode flow
+    return $misses
+}
+
 # timing before repair
 extract_both_corners
 set ::clock_tree_built 1
@@ -94,6 +120,19 @@ set ::SIGNOFF_MODE flow
 read_sdc $::env(PNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_figures before
+
+# The router cannot yet route changed nets on a database read in a new
+# session (run route-6: 1.76 million violations in its first pass, breaks in
+# nets it was not given, then a crash), so the stage repairs only when
+# something misses a bar. With no miss, the router's database goes on unchanged.
+set misses [count_misses]
+puts "eco: $misses misses of a bar on the router's database"
+if {$misses == 0} {
+    close [open $::env(PNC_ECO_NETS) w]
+    write_db $::env(PNC_ECO_OUT)
+    puts "eco: nothing to repair, the router's database is written unchanged"
+    exit
+}
 
 # state before repair
 remove_fillers
