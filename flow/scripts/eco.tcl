@@ -124,13 +124,17 @@ report_figures before
 # The router cannot yet route changed nets on a database read in a new
 # session (run route-6: 1.76 million violations in its first pass, breaks in
 # nets it was not given, then a crash), so the stage repairs only when
-# something misses a bar. With no miss, the router's database goes on unchanged.
+# something misses a bar.
 set misses [count_misses]
 puts "eco: $misses misses of a bar on the router's database"
+# Written from this session, the database had other shape lists on 13,531
+# nets with nothing repaired (route-6; the extraction is the only step
+# before this point that walks the wiring), so the router's file itself is
+# what goes on.
 if {$misses == 0} {
     close [open $::env(PNC_ECO_NETS) w]
-    write_db $::env(PNC_ECO_OUT)
-    puts "eco: nothing to repair, the router's database is written unchanged"
+    file copy -force $::env(PNC_ECO_IN) $::env(PNC_ECO_OUT)
+    puts "eco: nothing to repair, the router's database goes on unchanged"
     exit
 }
 
