@@ -7,10 +7,11 @@ carrier. This note gives what the top needs beyond the interface manual: the
 placement of the copies, the supplies, the clocks and resets, the test ports,
 the views and the items still open.
 
-The figures below come from the final database of run route-5 (the flow of
-commit 2763b29 on the RTL of commit 2be60d5) and its sign-off run, and were
-measured by ``make views`` and ``make views-check`` unless another source is
-named. They will change when the views are written from a later run.
+The figures below come from the final database of run route-6 (the flow of
+commit 1b769c0 on the RTL of commit 2be60d5), which is signed off and is
+release 1.0, and from its sign-off run. They were measured by ``make views``
+and ``make views-check`` unless another source is named. They will change
+when the views are written from a later run.
 
 Instances
 ---------
@@ -81,10 +82,10 @@ a ``VSS`` strap. The top joins every strap from its own grid.
 
 The modem's static IR drop budget is 2% of the supply per rail, counted from
 the supply to the cells. The drops of the two levels add. The block's own
-drop, fed at its M9 pins, is 1.17% (7.38 mV at SS) on ``VSS`` and 0.85%
+drop, fed at its M9 pins, is 1.15% (7.22 mV at SS) on ``VSS`` and 0.85%
 (5.35 mV) on ``VDD``, at 84.9 mW with the bench workload, of which 54.2 mW is
-drawn by the macros (route-5 sign-off). The top's grid must therefore keep
-the drop at the block's M9 pins within the remaining 0.83%, about 5.2 mV,
+drawn by the macros (route-6 sign-off). The top's grid must therefore keep
+the drop at the block's M9 pins within the remaining 0.85%, about 5.4 mV,
 with both copies drawing their power.
 
 Clocks
@@ -97,7 +98,7 @@ from the mean clock arrival at the block's registers. To balance, the top
 delivers the clock to the block's pin earlier than to the neighbours'
 registers by the block's insertion delay.
 
-.. list-table:: Clock insertion delay from the block's pin, func mode (route-5)
+.. list-table:: Clock insertion delay from the block's pin, func mode (route-6)
    :header-rows: 1
 
    * - Clock
@@ -109,42 +110,42 @@ registers by the block's insertion delay.
    * - ``clk``
      - SS
      - 8,622
-     - 343.4
-     - 310.7 to 376.5
-     - 65.8
+     - 343.5
+     - 317.5 to 378.7
+     - 61.2
    * - ``clk``
      - FF
      - 8,622
-     - 224.2
-     - 202.5 to 249.9
-     - 47.4
+     - 223.3
+     - 209.5 to 248.6
+     - 39.1
    * - ``hclk``
      - SS
      - 915
-     - 180.5
-     - 166.6 to 196.9
-     - 30.3
+     - 180.8
+     - 167.6 to 196.4
+     - 28.8
    * - ``hclk``
      - FF
      - 915
-     - 110.6
-     - 99.0 to 122.1
-     - 23.1
+     - 110.7
+     - 99.8 to 121.9
+     - 22.1
 
 Skew is the spread between the earliest and the latest register. The means
-equal the clock arrivals of the route-5 sign-off run, which gives 266.9 ps
-for ``clk`` and 134.9 ps for ``hclk`` at TT, a corner for which no views are
-written. The port registers of ``clk`` lie within 15.4 ps of the mean at SS,
+equal the clock arrivals of the route-6 sign-off run, which gives 266.3 ps
+for ``clk`` and 135.0 ps for ``hclk`` at TT, a corner for which no views are
+written. The port registers of ``clk`` lie within 13.4 ps of the mean at SS,
 against the 44.45 ps that sign-off allows.
 
 The hand-off constraints take the late and early arrival of the register
-nearest the mean, which with the derates of the specification are 368.5 and
-318.3 ps for ``clk`` at SS, 239.9 and 208.4 ps at FF, 193.7 and 167.3 ps for
-``hclk`` at SS and 118.5 and 102.7 ps at FF.
+nearest the mean, which with the derates of the specification are 368.8 and
+318.2 ps for ``clk`` at SS, 239.1 and 207.5 ps at FF, 194.0 and 167.5 ps for
+``hclk`` at SS and 118.6 and 102.8 ps at FF.
 
 In shift mode the timer passes no clock edge through a clock gate whose test
 enable is held high, so the insertion delay of ``clk`` is measured there over
-the 5,947 registers outside the gated branches: 340.6 ps at SS and 223.3 ps at
+the 5,947 registers outside the gated branches: 338.1 ps at SS and 221.0 ps at
 FF. ``hclk`` is the same in both modes.
 
 Resets
@@ -201,7 +202,7 @@ every chain and opens every clock gate through its test enable. Both clocks
 run at 10 ns in shift mode, and every port, the scan ports included, has a
 budget of 2 ns.
 
-.. list-table:: Scan chains (route-5, ``make scan-shift``)
+.. list-table:: Scan chains (route-6, ``make scan-shift``)
    :header-rows: 1
 
    * - Chain
@@ -224,7 +225,7 @@ budget of 2 ns.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 9,530 scan flops are
 every flop but the synchronizers. ASAP7 scan flops have only an inverted
 output, so a chain inverts when it holds an odd number of inversions. Every
-chain of route-5 holds an even number, so none inverts. The polarity changes
+chain of route-6 holds an even number, so none inverts. The polarity changes
 with the chain lengths, and the test program must take it from the run that
 the views come from.
 
@@ -275,10 +276,10 @@ top needs the netlist with its parasitics and the shift constraints.
 
 The models are optimistic at the ports. Against the block's own timing on
 its database, they gave each port group up to 45 ps more setup slack, and
-4 to 24 ps more hold slack on the inputs, at SS and FF (route-5, func mode).
+4 to 25 ps more hold slack on the inputs, at SS and FF (route-6, func mode).
 The one exception is setup on the AHB-Lite outputs at FF, where the model has
 1.2 ps less slack. On the outputs the minimum clock-to-output is longer than
-the database's, by up to 186 ps at FF and 367 ps at SS on the AHB-Lite
+the database's, by up to 185 ps at FF and 368 ps at SS on the AHB-Lite
 outputs. The top must not
 rely on the models for hold at the block's outputs. It should time the ports
 with the netlist and the parasitics, which agree with the database within
@@ -297,30 +298,29 @@ are of this kind, so each is followed by a bound on the same paths to the
 outputs of each clock, less that clock's insertion delay. In shift mode
 ``rst_n`` reaches the core outputs through the reset bypass, and without
 these bounds its paths would have more slack than on the block's database by
-the late insertion delay of ``clk`` (365.6 ps at SS).
+the late insertion delay of ``clk`` (363.0 ps at SS).
 
 Open items
 ----------
 
-The block is not signed off. Setup and hold are met in both modes at SS, TT
-and FF, with a worst hold slack of 0.2 ps at FF (route-5 sign-off). These
-items are open:
+The block is signed off (route-6, ``SIGNOFF PASS``, and the release run).
+Setup and hold are met in both modes at SS, TT and FF. These items are
+open:
 
-* The views are of route-5. The flow as committed has since gained an ECO
-  stage after routing, and repairs the ``test_mode`` net again after the
-  chain reorder. It has not been run to GDS, so the views and the figures
-  here must be written again from its final database.
-* One clock pin, ``lanes[0].u_lane.sample[3]/CLK``, has 78.2 ps of slew at
-  TT against 60 ps (route-5 sign-off). Its tree node drives registers and a
-  lower buffer, and the leaf cut passes over it. Every other clock pin is
-  within the limit.
-* ``test_mode`` reaches three scan port gates with up to 547 ps of slew at SS
-  against 320 ps, at ``scan_in_gate_2/B`` and ``scan_out_gate_1/B`` among
-  them (route-5 sign-off). The chain reorder moved these gates after the
-  net had been repaired.
+* Hold at FF is met by 2.7 ps, at ``u_buf_l1_s1_odd.u_macro/wd_in[11]``
+  (route-6 sign-off), a path inside the block that the top does not
+  change. Port paths keep more: 5.2 ps of hold at FF on the FFT inputs is
+  the least (run views-readback). The flow's ECO stage, meant to lift internal
+  hold to 10 ps after routing, cannot yet route a repair (runs eco-1 and
+  eco-2), so it repairs only a miss.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
   compare points rest on 64 random runs of 20,000 cycles rather than on a
-  proof (route-5 sign-off).
+  proof (route-6 sign-off).
+* Sign-off's DRC deck ran on 149 of the die's 744 windows, and the kit has
+  no LVS deck: LVS traced the GDS's metal and vias to the cells' pins and
+  extracted no device. The macros are black boxes with no layout.
+* The macros' timing views are typical only, so paths that touch them are
+  estimates at SS and FF, and their power is what their Liberty states.
 * No top has yet routed to the notched pins of the abstract, and no DRC has
   been run on the abutment at the south edge.

@@ -682,7 +682,8 @@ arrivals among linked flops is wider than the room, the order of the chain
 decides, and nearly every link whose capture flop is the later one is
 buffered. The final route-3 database holds 7,096 hold buffers (6,334 of them
 from the tree stage), and 3,509 of them lie on paths to SI pins, for 9,543
-scan flops. The macros need more. With 50 ps of hold time,
+scan flops. With the chains reordered by clock arrival, route-6 inserted
+1,544 (1,446 in the tree stage and 98 after global routing). The macros need more. With 50 ps of hold time,
 8 ps of uncertainty and a request register beside the macro (about 31 to
 43 ps of early clock-to-output at FF), every macro input needs 15 to 27 ps
 of added delay even when the macro and its registers share one arrival, and
@@ -703,30 +704,44 @@ at every register clock pin to 60 ps at TT.
      - Target
      - Route-3, SS
      - Route-3, FF
+     - Route-6, SS
+     - Route-6, FF
    * - flops of one clock-gate branch, skew
      - at most 10 ps at FF
      - 1.4 to 34.2 ps
      - 1.4 to 33.0 ps
+     - 8.9 to 57.8 ps
+     - 6.5 to 37.3 ps (missed on 10 of 14 branches)
    * - ``clk`` register leaves, skew
      - at most 80 ps at SS, 50 ps at FF
      - 114.4 ps
      - 57.1 ps
+     - 28.0 ps
+     - 16.8 ps
    * - all ``clk`` registers, skew
      - at most 80 ps at SS, 50 ps at FF
      - 114.4 ps
      - 74.8 ps
+     - 63.9 ps
+     - 40.4 ps
    * - port registers, from the register mean
      - within 44.45 ps (sign-off's bar) at every corner
      - -50.1 ps
      - +39.3 ps
+     - -14.0 ps
+     - -8.2 ps
    * - macros, from the register mean
      - -40 to 0 ps at every corner
      - +25.1 to +94.0 ps
      - +21.8 to +70.6 ps
+     - -41.8 to -18.2 ps (``u_est.u_macro`` missed by 1.8 ps)
+     - -24.6 to -5.6 ps
    * - all ``hclk`` registers, skew
      - at most 80 ps at SS, 50 ps at FF
      - 14.8 ps
      - 14.7 ps
+     - 29.1 ps
+     - 22.4 ps
 
 The bound of 10 ps within a branch stays below the 13 ps that the flow's
 margin leaves to a loaded link, so links along a branch need no buffer for
@@ -742,9 +757,10 @@ most of the period unused, and their read data gains what their clock pin
 gives up. The same rules hold along the plain tree for flops on neighbouring
 leaves, which the chains link within a 10 um band.
 
-The route-3 figures come from ``make clock-groups`` on the final database of
-that run, with the parasitics that sign-off extracted for each corner and
-without the derates. Each figure is the late arrival of the rising edge at
+The route-3 and route-6 figures come from ``make clock-groups`` on the final
+database of each run, with the parasitics that sign-off extracted for each
+corner and without the derates. Each figure is the late arrival of the rising edge at
 the clock pin, and a group's skew is its latest arrival less its earliest.
 They run 2 to 6% above the figures of sign-off's clocks check, which gives a
-``clk`` mean of 341.3 ps at SS against 349.2 ps here.
+``clk`` mean of 341.3 ps at SS against 349.2 ps here on route-3, and
+343.5 ps against 351.1 ps on route-6.

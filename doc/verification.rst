@@ -233,7 +233,11 @@ The wiring check of the ECO stage was run on route-3's routed database
 against a copy from ``tests/bad/eco_drop_wire.py`` with the wire of net
 ``_036139_`` destroyed. It reported ``_036139_: wiring changed (8 shapes
 before, 0 after)`` and ``FAIL``, and passed the database against itself
-(69,833 nets).
+(69,833 nets). In run route-6 it failed 13,531 nets of a database that the
+ECO stage had read, extracted and written back with nothing repaired (the
+shape lists differ, run eco-2), and passed all 65,475 nets once the stage
+passed the router's file on unchanged. It has not yet judged a repaired
+database.
 
 The ready-path check was run on the routed database of run route-3 with
 copies of the functional constraints written by

@@ -8,7 +8,7 @@ record in this folder.
 
 ``signoff.csv`` is written by the sign-off run itself (``make signoff
 SIGNOFF_ARGS=--record``, that is ``signoff run --record``), and holds the
-main figures of run route-5; sign-off's record check compares later runs
+main figures of run route-6; sign-off's record check compares later runs
 with it.
 
 .. list-table::
@@ -124,3 +124,25 @@ with it.
      - 65,687
      - 9,271
      - route-5.rst
+   * - eco-2
+     - 2be60d5 (flow a9a5e55), route-6's routed database
+     - ECO router pass 1, crashed
+     - +22.4 (extracted, before repair)
+     - 0.0
+     - +2.7 (extracted, FF, before repair)
+     - 0
+     - 1,761,503 in the ECO router's pass 1
+     - 65,711 + 33
+     - 9,275
+     - eco-2.rst
+   * - route-6
+     - 2be60d5 (flow 1b769c0)
+     - GDS, whole sign-off run, recorded, release run
+     - +22.6 (sign-off)
+     - 0.0
+     - +2.7 (sign-off, FF); +2.7 in shift mode
+     - 0
+     - 0 router, 0 deck
+     - 65,711
+     - 9,275
+     - route-6.rst

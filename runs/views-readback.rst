@@ -1,12 +1,13 @@
-views-readback: hand-off views of route-5, written and read back
+views-readback: hand-off views of route-6, written and read back
 =================================================================
 
-The views were written from the final database of run route-5 (the flow of
-commit 2763b29 on the RTL of commit 2be60d5) with ``make views``, and read
-back with ``make views-check``. Both targets ran whole, the notch step of the
-abstract included, and both passed. The generator already bounds the
-latency-free delays at the outputs, and the port table already has bracketed
-bus patterns. Both were mended on route-3, the first run whose views were
+The views were written from the final database of run route-6 (the flow of
+commit 1b769c0 on the RTL of commit 2be60d5) with ``make views``, and read
+back with ``make views-check``, both on commit 3fa89ba. Both targets ran
+whole, the notch step of the abstract included, and both passed
+(``views-check: every view read back``). The generator bounds the
+latency-free delays at the outputs, and the port table has bracketed bus
+patterns. Both were mended on route-3, the first run whose views were
 written and read back, and the section Shift-mode port slack keeps that
 run's figures.
 
@@ -21,24 +22,23 @@ reference pins):
 
 .. code-block:: text
 
-   views: func ss clk insertion late 368.5 early 318.3 mean 343.4 least 310.7 most 376.5 registers 8622
-   views: func ss hclk insertion late 193.7 early 167.3 mean 180.5 least 166.6 most 196.9 registers 915
-   views: shift ss clk insertion late 365.6 early 315.6 mean 340.6 least 326.5 most 357.2 registers 5947
-   views: func ff clk insertion late 239.9 early 208.4 mean 224.2 least 202.5 most 249.9 registers 8622
-   views: func ff hclk insertion late 118.5 early 102.7 mean 110.6 least 99.0 most 122.1 registers 915
-   views: shift ff clk insertion late 238.9 early 207.6 mean 223.3 least 215.4 most 234.5 registers 5947
+   views: func ss clk insertion late 368.8 early 318.2 mean 343.5 least 317.5 most 378.7 registers 8622
+   views: func ss hclk insertion late 194.0 early 167.5 mean 180.8 least 167.6 most 196.4 registers 915
+   views: shift ss clk insertion late 363.0 early 313.2 mean 338.1 least 326.5 most 352.4 registers 5947
+   views: func ff clk insertion late 239.1 early 207.5 mean 223.3 least 209.5 most 248.6 registers 8622
+   views: func ff hclk insertion late 118.6 early 102.8 mean 110.7 least 99.8 most 121.9 registers 915
+   views: shift ff clk insertion late 236.5 early 205.5 mean 221.0 least 214.5 most 230.4 registers 5947
 
 ``hclk`` is the same in both modes. The func means equal the clock arrivals
-of the route-5 sign-off run (343.4 and 224.2 ps for ``clk``), and the SS
-spread equals its skew of 65.8 ps. Against route-3 the ``clk`` spread at SS
-fell from 109.4 to 65.8 ps, and the mean of ``hclk`` rose from 131.8 to
-180.5 ps.
+of the route-6 sign-off run (343.5 and 223.3 ps for ``clk``), and the SS
+spread of 61.2 ps equals its skew of 61.1 ps within rounding. Against
+route-5 the ``clk`` spread at SS fell from 65.8 to 61.2 ps.
 
 Shift-mode port slack
 ---------------------
 
 This section gives the figures of route-3, on which the fault was found and
-mended. The check was not run again with the former SDC on route-5.
+mended. The check was not run again with the former SDC on route-5 or route-6.
 
 The views first written on route-3 failed the read-back in shift mode. The
 ready and demapper outputs and ``rst_n`` had more setup slack with the
@@ -148,7 +148,7 @@ Worst slack of each port group on the netlist with its SPEF and the
 hand-off SDC. Every figure equals the database's with the project SDC within
 0.1 ps.
 
-.. list-table:: func mode, route-5, ps
+.. list-table:: func mode, route-6, ps
    :header-rows: 1
 
    * - Ports
@@ -159,54 +159,54 @@ hand-off SDC. Every figure equals the database's with the project SDC within
      - Hold FF
    * - FFT inputs
      - 360 in
-     - +37.5
-     - +13.6
-     - +258.9
-     - +4.0
+     - +25.0
+     - +16.8
+     - +257.6
+     - +5.2
    * - ready outputs
      - 400 out
-     - +91.2
-     - +134.8
-     - +225.9
-     - +77.3
+     - +78.8
+     - +134.6
+     - +224.6
+     - +77.7
    * - estimate inputs
      - 445 in
-     - +29.6
-     - +53.3
-     - +202.4
-     - +12.8
+     - +22.7
+     - +56.5
+     - +198.3
+     - +17.9
    * - ``dm_ready``
      - 480 in
-     - +157.6
-     - +76.3
-     - +266.1
-     - +21.4
+     - +152.5
+     - +81.0
+     - +263.6
+     - +24.0
    * - demapper outputs
      - 400 out
-     - +170.4
-     - +79.3
-     - +291.9
-     - +31.2
+     - +158.0
+     - +85.8
+     - +287.8
+     - +38.6
    * - AHB-Lite inputs
      - 1,250 in
-     - +363.8
-     - +47.5
-     - +710.6
-     - +19.0
+     - +359.3
+     - +51.3
+     - +711.4
+     - +18.3
    * - AHB-Lite outputs
      - 1,250 out
-     - +311.3
-     - +121.7
-     - +712.2
-     - +57.7
+     - +317.7
+     - +122.2
+     - +716.4
+     - +58.3
    * - ``rst_n``
      - 889 maximum delay
-     - +482.7
+     - +482.4
      - none
-     - +630.6
+     - +631.3
      - none
 
-.. list-table:: shift mode, route-5, 2,000 ps budgets, ps
+.. list-table:: shift mode, route-6, 2,000 ps budgets, ps
    :header-rows: 1
 
    * - Ports
@@ -215,59 +215,59 @@ hand-off SDC. Every figure equals the database's with the project SDC within
      - Setup FF
      - Hold FF
    * - FFT inputs
-     - +7,511.4
-     - +10.9
-     - +7,730.9
+     - +7,501.8
+     - +11.8
+     - +7,731.2
      - +3.2
    * - ready outputs
-     - +5,296.4
-     - +137.5
-     - +5,546.4
-     - +78.1
+     - +5,299.5
+     - +139.6
+     - +5,548.2
+     - +79.7
    * - estimate inputs
-     - +7,588.5
-     - +50.6
-     - +7,759.4
-     - +12.0
+     - +7,584.5
+     - +51.5
+     - +7,756.9
+     - +15.9
    * - ``dm_ready``
-     - +7,751.5
-     - +73.6
-     - +7,858.1
-     - +20.6
+     - +7,749.3
+     - +76.0
+     - +7,857.2
+     - +22.0
    * - demapper outputs
-     - +5,374.6
+     - +5,364.1
      - none
-     - +5,612.3
+     - +5,611.4
      - none
    * - AHB-Lite inputs
-     - +7,161.8
-     - +47.5
-     - +7,508.6
-     - +19.0
+     - +7,157.3
+     - +51.3
+     - +7,509.4
+     - +18.3
    * - AHB-Lite outputs
-     - +7,109.3
-     - +121.7
-     - +7,510.2
-     - +57.7
+     - +7,115.7
+     - +122.2
+     - +7,514.4
+     - +58.3
    * - ``rst_n``
-     - +5,296.4
+     - +5,299.5
      - none
-     - +5,546.4
+     - +5,548.2
      - none
    * - ``scan_in``, ``scan_en``
-     - +7,641.2
-     - +113.6
-     - +7,755.8
-     - +69.7
+     - +7,619.3
+     - +107.5
+     - +7,736.9
+     - +63.0
    * - ``scan_out``
-     - +7,604.4
-     - +213.0
-     - +7,765.6
-     - +114.1
+     - +7,522.7
+     - +215.4
+     - +7,706.0
+     - +117.0
    * - inputs to outputs
-     - +5,296.4
+     - +5,299.5
      - none
-     - +5,546.4
+     - +5,548.2
      - none
 
 The scan inputs, which missed hold by 43.9 ps at SS and 45.3 ps at FF on
@@ -277,7 +277,7 @@ Timing models against the database
 -----------------------------------
 
 Worst port slack in func mode through each model at the top, less the
-database's (route-5):
+database's (route-6):
 
 .. list-table::
    :header-rows: 1
@@ -288,44 +288,44 @@ database's (route-5):
      - Setup FF
      - Hold FF
    * - FFT inputs
-     - +37.6
-     - +23.2
-     - +18.3
-     - +16.1
+     - +38.1
+     - +23.0
+     - +16.4
+     - +15.9
    * - ready outputs
-     - +11.6
-     - +175.2
-     - +9.6
-     - +115.3
+     - +12.2
+     - +176.6
+     - +9.8
+     - +116.6
    * - estimate inputs
-     - +25.1
-     - +19.4
-     - +14.2
+     - +25.0
+     - +24.7
+     - +13.9
      - +12.8
    * - ``dm_ready``
-     - +24.4
-     - +23.9
-     - +14.9
-     - +13.8
+     - +24.5
+     - +23.8
+     - +14.7
+     - +13.7
    * - demapper outputs
-     - +7.1
-     - +12.2
-     - +2.0
-     - +7.7
+     - +5.8
+     - +11.6
+     - +2.1
+     - +7.6
    * - AHB-Lite inputs
-     - +45.0
-     - +12.5
+     - +45.2
+     - +12.6
      - +30.0
      - +3.8
    * - AHB-Lite outputs
      - +4.3
-     - +367.1
+     - +367.7
      - -1.2
-     - +185.6
+     - +184.9
    * - ``rst_n``
-     - +325.9
+     - +325.7
      - none
-     - +218.2
+     - +217.7
      - none
 
 The models are optimistic everywhere except for setup on the AHB-Lite
@@ -339,7 +339,8 @@ Bad inputs
 
 ``make views-check`` was run on copies of the route-3 views written by
 ``tests/bad/damage_views.py``, each with a work folder of its own. These
-runs were not repeated on route-5, so the counts below are route-3's:
+runs were not repeated on route-5 or route-6, so the counts below are
+route-3's:
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +362,7 @@ What failed or was not checked
 ------------------------------
 
 * The check compares the worst slack of each port group only. A difference
-  on a path that is not the worst of its group goes unseen. Route-5 has no
+  on a path that is not the worst of its group goes unseen. Route-6 has no
   path from an input to an output in func mode, so the new bounds are not
   exercised there.
 * In shift mode the timer sees only 5,947 of the 8,622 ``clk`` registers,
@@ -372,8 +373,6 @@ What failed or was not checked
 * The database has 941 drivers without parasitics against 271 on route-3.
   The check holds the netlist to the database's count and does not judge
   the count itself.
-* The views are of route-5. The flow as committed since, with the ECO stage
-  and the second repair of the ``test_mode`` net, has not been run to GDS.
 * The M9 obstruction covers the whole outline, the ``VDD`` and ``VSS`` pins
   included. The check holds only the signal pins clear of obstructions.
 * No TT views were written. No top has routed to the notched pins, and no

@@ -8,19 +8,18 @@ through a three-tap circular deconvolution towards the demapper. It is one
 flat ASAP7 hard macro at 1.125 GHz, built with OpenROAD-flow-scripts and the
 project's own floorplan, grid, scan, clock-tree and repair hooks.
 
-The block is **not signed off**. Run route-5, the flow of commit 2763b29
-built from an empty build folder on the RTL frozen at 2be60d5, ended with
-`SIGNOFF OPEN`: 26 sign-off checks passed, among them slack (setup and hold in both modes at every
-corner), rtl, equiv, gatesim, crossings, structure, drc, lvs, routing, grid,
-ir, power, coverage, mutants and goals. Two classes stay open, each on a few
-pins: clocks (78.2 ps of clock slew at TT on one register clock pin, against
-60 ps) and electrical (547 ps of slew on the `test_mode` net at three scan
-port gates, against 320 ps). Both stand in `signoff/pending` with their
-causes. The flow has since gained a repair of the `test_mode` net after the
-chain reorder and an ECO stage between routing and fill, and neither has
-been through a whole run to GDS and sign-off yet. The ECO stage's router
-needs about 30 GB and about as long as the routing stage, so `make signoff`
-wants the machine to itself (run record eco-1).
+The block is **signed off**. Run route-6, the flow of commit 1b769c0 built
+from an empty build folder on the RTL frozen at 2be60d5, ended `make signoff`
+with every step passed and `SIGNOFF PASS` (28 checks passed, none open,
+nothing pending), and the release run `signoff run
+signoff/kromeriz_pnc.toml --release` on the same database at commit 3fa89ba
+gave `SIGNOFF PASS` as well (section Release). Its figures are in the table
+below and in `runs/route-6.rst`.
+
+What stays open is listed in the section Release: the ECO stage's router
+path, which has not yet routed a repair on any run, the margin of hold at
+FF (+2.7 ps in the block), and two of the specification's own clock-tree
+targets.
 
 `make views` writes the hand-off views from the final database into
 `build/views`: the GDS, the abstract LEF with a notch at every pin, the
@@ -28,48 +27,73 @@ netlist without taps and fillers, the pin order file, a timing model and a
 SPEF for each of SS and FF, and the SDC of the func and shift modes at SS and
 FF. `make views-check` reads every view back and holds the port slack of the
 netlist with its SPEF and the hand-off SDC to within 1 ps of the database's
-with the project SDC. Both ran on the final database of route-5 and passed.
-The views are not committed.
+with the project SDC. Both ran on the final database of route-6 and passed
+(run views-readback). The views are not committed.
 
 ## Targets
 
-![routed layout of route-5](runs/layout-small.png)
+![routed layout of route-6](runs/layout-small.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with OCV | 889 ps | +28.4 ps setup, routed, sign-off | route-5 |
-| Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-5 |
-| Hold, every corner | 0 ps | +0.2 ps at FF, +13.7 ps at SS, +9.0 ps at TT | route-5 |
-| Shift mode | 10 ns, 2 ns port budgets | setup +613 ps; hold +0.2 ps at FF | route-5 |
-| Ready-to-enable path, SS, no exception | 0 ps | +83.8 ps worst of 171 ends; far banks +102.8 ps (west) and +106.0 ps (east); no exception | route-5 |
-| Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-5 sign-off, bench |
-| Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1), every subcarrier once and in order | route-5 sign-off, bench |
-| Outline | 1.3 to 1, long edge south, frozen | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) | route-5 |
-| Starting utilization | 53% | 52.89% at floorplan | route-5 |
-| Placed cells | about 50,000 | 65,687 after routing, one lane | route-5 |
-| SLVT share | at most 32% | 13.50% | route-5 |
-| Scan chains | 8, at most 1,500 flops | 1,232 at most, all shifted intact on the routed netlist | route-5 |
-| Coverage | 90% lines and branches | 98.1% and 96.8% | route-5 sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route-5 sign-off |
-| Static IR drop | 2% per rail | 1.17% | route-5 |
-| Power, SS, bench workload | none set | 84.9 mW, of it 54.2 mW in the macros | route-5 |
-| Signal layers | M2 to M7 | M2 to M7 only, supply alone on M8 and M9 | route-5 |
-| Clock skew | derived in the specification | 65.8 ps (route-3: 109.4 ps) | route-5 |
-| Port registers | within 5% of the period of the mean (44.45 ps) | 30.5 ps | route-5 |
-| Clock slew at TT | 60 ps | 78.2 ps on 1 of 9,537 pins (route-3: 169 pins) | route-5 |
-| Slew, every net | 320 ps | 547 ps on 3 `test_mode` pins at scan port gates | route-5 |
-| DRC, LVS | no error beyond a stock block's | 0 router violations; deck clean on its sample of windows; LVS pins and nets match | route-5 |
-| RTL against netlist | proved equal | no register differs; 23 of 29,600 points rest on random cycles | route-5 |
+| Core clock, SS with OCV | 889 ps | +22.6 ps setup, routed, sign-off | route-6 |
+| Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-6 |
+| Hold, every corner | 0 ps | +2.7 ps at FF, +16.9 ps at SS, +11.0 ps at TT | route-6 |
+| Shift mode | 10 ns, 2 ns port budgets | setup +611 ps; hold +2.7 ps at FF | route-6 |
+| Ready-to-enable path, SS, no exception | 0 ps | +141.6 ps worst of 171 ends; far banks +162.3 ps (west) and +159.0 ps (east); no exception | route-6 |
+| Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-6 sign-off, bench |
+| Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1), every subcarrier once and in order | route-6 sign-off, bench |
+| Outline | 1.3 to 1, long edge south, frozen | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) | route-6 |
+| Starting utilization | 53% | 52.89% at floorplan | route-6 |
+| Placed cells | about 50,000 | 65,711 after routing, one lane | route-6 |
+| SLVT share | at most 32% | 13.50% | route-6 |
+| Scan chains | 8, at most 1,500 flops | 1,232 at most, all shifted intact on the routed netlist | route-6 |
+| Coverage | 90% lines and branches | 98.1% and 96.8% | route-6 sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route-6 sign-off |
+| Static IR drop | 2% per rail | 1.15% | route-6 |
+| Power, SS, bench workload | none set | 84.9 mW, of it 54.2 mW in the macros | route-6 |
+| Signal layers | M2 to M7 | M2 to M7 only, supply alone on M8 and M9 | route-6 |
+| Clock skew | derived in the specification | 61.1 ps (route-3: 109.4 ps) | route-6 |
+| Port registers | within 5% of the period of the mean (44.45 ps) | 13.4 ps | route-6 |
+| Clock slew at TT | 60 ps | 30.5 ps, 0 of 9,537 pins over (route-5: 78.2 ps) | route-6 |
+| Slew, every net | 320 ps | 295.3 ps, 0 pins over (route-5: 547 ps) | route-6 |
+| DRC, LVS | no error beyond a stock block's | 0 router violations; deck clean on its sample of windows; LVS pins and nets match | route-6 |
+| RTL against netlist | proved equal | no register differs; 23 of 29,600 points rest on random cycles | route-6 |
 
 Figures name the run in `runs/` that produced them, and each run names its
-RTL commit. Open misses are listed in `signoff/pending`.
+RTL commit. Misses of a sign-off check would stand in `signoff/pending`,
+which is empty.
 
 ## Release
 
-Release 1.0 has not been made. The release run (`signoff run
-signoff/kromeriz_pnc.toml --release`) needs an empty pending list, and two
-classes are open. The last full run is route-5 (flow 2763b29, RTL 2be60d5),
-and its figures above are the block's current state.
+Release 1.0 is the final database of run route-6 (flow commit 1b769c0, RTL
+2be60d5), judged at commit 3fa89ba: `make signoff` passed every step,
+`make views` and `make views-check` passed, and `signoff run
+signoff/kromeriz_pnc.toml --release` gave `SIGNOFF PASS` (29 passed, the
+record check among them, nothing pending). `runs/release-1.0.rst` says how
+the run was made and compares it with the figures above.
+
+Signed off: function (bench, coverage, mutants, gate-level simulation on
+the synthesized and the final netlist, RTL against netlist, equivalence),
+timing in the func and shift modes at SS, TT and FF, clocks, electrical
+limits, crossings, constraints, size, placement, macros, grid, routing, DRC,
+LVS, IR drop, power and the goals (sweep cycles, sweep rate under
+withheld ready, frozen outline).
+
+Open items, none of them a sign-off bar:
+
+- The ECO stage repairs a routed database only when it misses a bar, and
+  cannot yet route a repair: its router broke untouched nets on route-6's
+  database and crashed (runs eco-1, eco-2). Hold at FF is met by 2.7 ps,
+  not the 10 ps a repair would leave.
+- The specification's clock-tree targets for skew within a clock-gate
+  branch (37.3 ps at FF against 10 ps) and for the earliest macro clock
+  (1.8 ps earlier than its target at SS) are missed (run route-6).
+- Sign-off's DRC deck ran on 149 of 744 windows; the kit has no LVS deck,
+  and the SRAM macros are black boxes with typical timing views only.
+- 23 of 29,600 compare points of the RTL against the netlist rest on random
+  cycles, and the comparison holds `scan_en` and `test_mode` low.
+- No top has routed to the pins or checked the abutment.
 
 ## Tools
 
@@ -93,7 +117,7 @@ database and the floorplan check.
 | `make bench` | sign-off's lock, design and bench checks |
 | `make mutants` | the same with mutants |
 | `make xprop` | four-state simulation after reset |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages under `build/flow`; each reruns only when its inputs' content changed; `eco` repairs what routing left on the router's database, routes only the changed nets and checks that every other net's wiring is unchanged |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages under `build/flow`; each reruns only when its inputs' content changed; `eco` times the router's database with extracted parasitics and, where something misses a bar, repairs it and routes the changed nets (this router path has not yet worked, run eco-2); with no miss it passes the router's database on; either way it checks that every other net's wiring is unchanged |
 | `make layout-pictures` | layout and congestion pictures of the final database |
 | `make check-targets` | own checks of SLVT share and signal layers |
 | `make clock-groups` | clock arrival and skew by tree group, per clock and corner |
