@@ -130,10 +130,11 @@ Flow figures
      - not run
      - PASS, 65,475 nets unchanged
 
-The two inner tree nodes whose registers moved are
-``clknet_4_13_0_lanes[0].u_lane.gated_clk`` (the node of route-5's 78.2 ps
-pin) and ``clknet_leaf_1_clk``. The worst clock pin at TT is now
-``u_buf_l1_s1_odd.request_wdata[20]`` at 30.5 ps.
+The stage's log counts the inner nodes whose registers moved but does not
+name them. On route-5's placement, where the same tree stage gave the same
+counts and figures, they were ``clknet_4_13_0_lanes[0].u_lane.gated_clk``
+(the node of route-5's 78.2 ps pin) and ``clknet_leaf_1_clk``. The worst
+clock pin at TT is now ``u_buf_l1_s1_odd.request_wdata[20]`` at 30.5 ps.
 
 Clock arrival by group
 ----------------------
