@@ -163,9 +163,31 @@ the worst bank is ``u_buf_l0_s0_even`` at ``addr_in[9]`` (+102.8 ps, 10
 stages over 183 um). The clock gates of the east pair of layer 1 lie 331 um
 of wire from ``ready_q`` and keep 106 to 125 ps.
 
+Route-6
+-------
+
+On route-6's final database (release 1.0), with the parasitics that
+sign-off extracted at SS, as ``make signoff`` calls it:
+
+::
+
+   register: u_output.ready_q$_SDFF_PN0_ at x 143.1 um, y 16.1 um
+   input: dm_ready to u_output.ready_q$_SDFF_PN0_/D, setup +152.5 ps, hold +81.0 ps
+   far bank u_buf_l0_s0_even: 14 endpoints, setup +162.3 ps, hold +311.4 ps
+   far bank u_buf_l1_s1_odd: 14 endpoints, setup +159.0 ps, hold +319.9 ps
+   exceptions: none on these paths
+   READY PATH PASS: 171 endpoints, worst setup +141.6 ps, worst hold +43.1 ps, 0 failures
+
+The worst setup end is again ``u_slot_ctrl.state_q[0]`` (+141.6 ps, 18
+stages, 125 um of wire). The far banks' worst ends are ``addr_in[9]`` of
+``u_buf_l0_s0_even`` (+162.3 ps, 10 stages over 183 um) and the clock gate
+of ``u_buf_l1_s1_odd`` (+159.0 ps, 8 stages over 334 um). The least hold is
+the scan link into ``u_est.request_wdata[60]`` (+43.1 ps), timed in
+functional mode as before.
+
 Not run
 -------
 
 Only SS is checked here. Hold at FF and the shift mode are left to sign-off,
-which passed both on route-5. The slack was not compared path by path with
+which passed both on route-5 and route-6. The slack was not compared path by path with
 sign-off's own timing report.

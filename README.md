@@ -42,7 +42,7 @@ with the project SDC. Both ran on the final database of route-6 and passed
 | Shift mode | 10 ns, 2 ns port budgets | setup +611 ps; hold +2.7 ps at FF | route-6 |
 | Ready-to-enable path, SS, no exception | 0 ps | +141.6 ps worst of 171 ends; far banks +162.3 ps (west) and +159.0 ps (east); no exception | route-6 |
 | Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-6 sign-off, bench |
-| Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1), every subcarrier once and in order | route-6 sign-off, bench |
+| Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1: 4 symbols back to back in 33,543 cycles, 25,344 beats), every subcarrier once and in order, on the RTL and the final netlist | route-6 sign-off, bench and gatesim |
 | Outline | 1.3 to 1, long edge south, frozen | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) | route-6 |
 | Starting utilization | 53% | 52.89% at floorplan | route-6 |
 | Placed cells | about 50,000 | 65,711 after routing, one lane | route-6 |
