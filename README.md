@@ -8,8 +8,9 @@ through a three-tap circular deconvolution towards the demapper. It is one
 flat ASAP7 hard macro at 1.125 GHz, built with OpenROAD-flow-scripts and the
 project's own floorplan, grid, scan, clock-tree and repair hooks.
 
-The block is **signed off**. Run route-6, the flow of commit 1b769c0 built
-from an empty build folder on the RTL frozen at 2be60d5, ended `make signoff`
+The block is **signed off**. Run route-6, the flow of commit 1b769c0 on the
+RTL frozen at 2be60d5, built from an empty build folder (the stages up to
+routing ran at commit a9a5e55, whose inputs to them are the same), ended `make signoff`
 with every step passed and `SIGNOFF PASS` (28 checks passed, none open,
 nothing pending), and the release run `signoff run
 signoff/kromeriz_pnc.toml --release` on the same database at commit 3fa89ba
