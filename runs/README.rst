@@ -146,3 +146,14 @@ with it.
      - 65,711
      - 9,275
      - route-6.rst
+   * - eco-3
+     - 2be60d5 (flow 9f63175 with the trial hook), route-6's global route
+     - routing stage with an in-session ECO (trial)
+     - +23.4 (extracted, after the ECO)
+     - 0.0
+     - +6.2 (extracted, FF, after the ECO)
+     - 0
+     - 0 after the ECO's second router call
+     - 65,711 + 33
+     - 9,275
+     - eco-3.rst
