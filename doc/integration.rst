@@ -312,7 +312,8 @@ open:
   change. Port paths keep more: 5.2 ps of hold at FF on the FFT inputs is
   the least (run views-readback). The flow's ECO stage, meant to lift internal
   hold to 10 ps after routing, cannot yet route a repair (runs eco-1 and
-  eco-2), so it repairs only a miss.
+  eco-2), so it repairs only a miss. Run eco-3 is a trial of the repair in
+  the routing stage's own session.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
   compare points rest on 64 random runs of 20,000 cycles rather than on a

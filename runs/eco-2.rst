@@ -98,6 +98,6 @@ Open
 - The wiring check compares shape lists exactly. After a repair it would
   count the re-encoded wiring of untouched nets as changed, so it needs a
   comparison of geometry before a repair can pass it.
-- The next try is to repair in the routing stage's own session, after its
-  detailed route, and to call the router a second time there, as the
-  flow's antenna repair does with its own incremental calls.
+- The next try, to repair in the routing stage's own session after its
+  detailed route and call the router a second time there, as the flow's
+  antenna repair does, is run eco-3.

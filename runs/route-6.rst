@@ -197,7 +197,8 @@ Open
 ----
 
 - The ECO stage's router path has not worked on any run (eco-1, eco-2), so
-  a database that misses a bar after routing would stop the flow.
+  a database that misses a bar after routing would stop the flow. Run eco-3
+  tried the repair in the routing stage's own session instead.
 - Hold at FF is +2.7 ps in the block. The top's clock arrives at the
   block's pin with its own spread, and the integration notes give the
   block's insertion delay and skew for balancing.

@@ -86,7 +86,9 @@ Open items, none of them a sign-off bar:
 - The ECO stage repairs a routed database only when it misses a bar, and
   cannot yet route a repair: its router broke untouched nets on route-6's
   database and crashed (runs eco-1, eco-2). Hold at FF is met by 2.7 ps,
-  not the 10 ps a repair would leave.
+  not the 10 ps a repair would leave. A trial that repairs in the routing
+  stage's own session routed its repair to 0 violations without a break,
+  but moved 31 nets it had not touched (run eco-3); it is not in the flow.
 - The specification's clock-tree targets for skew within a clock-gate
   branch (37.3 ps at FF against 10 ps) and for the earliest macro clock
   (1.8 ps earlier than its target at SS) are missed (run route-6).
