@@ -22,10 +22,12 @@ How it was made
   SIGNOFF_ARGS=--record`` found every flow stage up to date and passed every
   step (four-state reset, scan shift, floorplan, targets, sign-off, ready
   path). Commit 3fa89ba holds the ``runs/signoff.csv`` that this run wrote.
-- At commit 3fa89ba, with the checkout clean: ``make views`` and ``make
-  views-check`` (run views-readback), both passed, and then
-  ``signoff run signoff/kromeriz_pnc.toml --release -j 12 --out
-  build/signoff/release``.
+- ``make views`` and ``make views-check`` (run views-readback) started at
+  commit 9f63175, with only the new ``runs/signoff.csv`` uncommitted, and
+  passed. The clone took commit 3fa89ba while they ran (the file's content
+  was the same), and with the checkout clean ran ``signoff run
+  signoff/kromeriz_pnc.toml --release -j 12 --out build/signoff/release``
+  beside them.
 
 The release run
 ---------------

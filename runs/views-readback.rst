@@ -3,7 +3,8 @@ views-readback: hand-off views of route-6, written and read back
 
 The views were written from the final database of run route-6 (the flow of
 commit 1b769c0 on the RTL of commit 2be60d5) with ``make views``, and read
-back with ``make views-check``, both on commit 3fa89ba. Both targets ran
+back with ``make views-check``, from commit 9f63175 (see run release-1.0).
+Both targets ran
 whole, the notch step of the abstract included, and both passed
 (``views-check: every view read back``). The generator bounds the
 latency-free delays at the outputs, and the port table has bracketed bus

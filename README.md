@@ -68,8 +68,9 @@ which is empty.
 ## Release
 
 Release 1.0 is the final database of run route-6 (flow commit 1b769c0, RTL
-2be60d5), judged at commit 3fa89ba: `make signoff` passed every step,
-`make views` and `make views-check` passed, and `signoff run
+2be60d5): `make signoff` passed every step at commit 9f63175, `make views`
+and `make views-check` passed on the same database, and at commit 3fa89ba,
+which holds the recorded figures, `signoff run
 signoff/kromeriz_pnc.toml --release` gave `SIGNOFF PASS` (29 passed, the
 record check among them, nothing pending). `runs/release-1.0.rst` says how
 the run was made and compares it with the figures above.
