@@ -1,6 +1,16 @@
 ECO_IN      ?= $(FLOW_RESULTS)/5_2_route_pre_eco.odb
+ECO_MID      = $(FLOW_RESULTS)/5_2_eco_1.odb
 ECO_OUT      = $(FLOW_RESULTS)/5_2_route.odb
 ECO_NETS     = $(FLOW_RESULTS)/5_2_eco_nets.txt
+ECO_SPEF     = $(FLOW_RESULTS)/5_2_eco.spef
+
+# One pass of the ECO: $(1) in, $(2) out, $(3) the nets it routed again, $(4)
+# its log name. The parasitics come from a session of their own, since
+# extraction re-encodes wires.
+ECO_PASS = $(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
+		PNC_ECO_IN=$(1) PNC_ECO_SPEF=$(ECO_SPEF) && \
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=$(4) \
+		PNC_ECO_IN=$(1) PNC_ECO_OUT=$(2) PNC_ECO_NETS=$(3) PNC_ECO_SPEF=$(ECO_SPEF)
 ECO_CHECKED ?= $(ECO_OUT)
 
 ECO_WIRES = PNC_WIRES_ODB=$(1) PNC_WIRES_OUT=$(2) \
@@ -16,14 +26,19 @@ ECO_WIRE_CHECK = mkdir -p $(FLOW_REPORTS) && \
 
 .PHONY: eco eco-wire-check
 
-# hold repair on the router's database, then fill as before
+# Two passes of hold repair with its routing, since the first pass's repair
+# works on estimated wires for the nets it changes (run eco-4: 6.4 ps left
+# at FF on two ends that it had counted as repaired); a pass with nothing
+# under the margin passes its input on. Then the check of every other net's
+# wiring against the router's, and fill as before.
 eco: route
 	$(FLOW_STAGE) eco --after route \
-		--inputs $(addprefix $(FLOW_SCRIPTS)/,eco.tcl eco_wires.tcl eco_wire_check.tcl) \
+		--inputs $(addprefix $(FLOW_SCRIPTS)/,eco_util.tcl eco_extract.tcl eco.tcl eco_wires.tcl eco_wire_check.tcl) \
 			$(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc \
 		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-		--run "$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
-				PNC_ECO_IN=$(ECO_IN) PNC_ECO_OUT=$(ECO_OUT) PNC_ECO_NETS=$(ECO_NETS) && \
+		--run "$(call ECO_PASS,$(ECO_IN),$(ECO_MID),$(ECO_NETS).1,5_2_eco_1) && \
+			$(call ECO_PASS,$(ECO_MID),$(ECO_OUT),$(ECO_NETS).2,5_2_eco_2) && \
+			cat $(ECO_NETS).1 $(ECO_NETS).2 > $(ECO_NETS) && \
 			$(ECO_WIRE_CHECK) && \
 			$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 

@@ -4,56 +4,20 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(PNC_ECO_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Once a miss starts a repair, the hold margin covers the rerouted wires of
-# the changed nets, which are estimated until the router has drawn them, and
-# the few picoseconds by which hold at the top is worse than in the block
-# alone.
+source $::env(PNC_FLOW_DIR)/scripts/eco_util.tcl
+
+# Hold is kept 10 ps clear in both modes at both corners, for the few
+# picoseconds by which hold at the top is worse than in the block alone. The
+# repair aims 5 ps higher, for the new wires, which are estimated until the
+# router has drawn them (run eco-3 came out 3.8 ps short of its aim).
 set hold_margin 10
-set spef $::env(RESULTS_DIR)/5_2_eco.spef
-
-# The technology LEF gives the cuts no resistance, so they get the platform's
-# via values (setRC.tcl, in ohms here) while OpenRCX runs, and lose them
-# again before the database is written.
-set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
-define_process_corner -ext_model_index 0 X
-
-proc extract_both_corners {} {
-    global tech cut_ohms spef
-    set kept {}
-    foreach {layer ohms} $cut_ohms {
-        set cut [$tech findLayer $layer]
-        lappend kept $cut [$cut getResistance]
-        $cut setResistance $ohms
-    }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    foreach {cut ohms} $kept {
-        $cut setResistance $ohms
-    }
-    # extraction in the session reaches one corner only
-    write_spef $spef
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $spef
-    }
-}
-
-# Sign-off's shift mode differs from the flow mode for hold only by its case
-# analysis, so it is timed here by setting scan_en and test_mode to 1. The
-# SDC cannot be read a second time in one session.
-proc time_mode {mode} {
-    if {$mode eq "shift"} {
-        set_case_analysis 1 [get_ports {scan_en test_mode}]
-    } else {
-        unset_case_analysis [get_ports scan_en]
-        set_case_analysis 0 [get_ports test_mode]
-    }
-}
+set repair_margin 15
 
 proc report_figures {stage} {
     foreach mode {flow shift} {
-        time_mode $mode
+        eco_mode $mode
         foreach corner $::env(CORNERS) {
             set scene [sta::find_scene $corner]
             set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
@@ -66,7 +30,7 @@ proc report_figures {stage} {
         }
         report_checks -path_delay min -format end -group_path_count 10
     }
-    time_mode flow
+    eco_mode flow
     report_check_types -max_slew -max_capacitance -violators
 }
 
@@ -94,7 +58,7 @@ proc net_pins {} {
 proc count_misses {} {
     set misses 0
     foreach mode {flow shift} {
-        time_mode $mode
+        eco_mode $mode
         foreach corner $::env(CORNERS) {
             set scene [sta::find_scene $corner]
             if {[sta::worst_slack_scene $scene min] < 0} {
@@ -105,33 +69,42 @@ proc count_misses {} {
             }
         }
     }
-    time_mode flow
+    eco_mode flow
     unset_case_analysis [get_ports test_mode]
     incr misses [sta::max_slew_violation_count]
     incr misses [sta::max_capacitance_violation_count]
-    time_mode flow
+    eco_mode flow
     return $misses
 }
 
-# timing before repair
-extract_both_corners
+# Hold checks of either mode and corner that are met by less than the margin.
+proc count_short_of {margin} {
+    set short 0
+    foreach mode {flow shift} {
+        eco_mode $mode
+        foreach corner $::env(CORNERS) {
+            if {[sta::worst_slack_scene [sta::find_scene $corner] min] < $margin * 1e-12} {
+                incr short
+            }
+        }
+    }
+    eco_mode flow
+    return $short
+}
+
+# timing before repair, on the parasitics of the stage's first session
+set spef $::env(PNC_ECO_SPEF)
+eco_read_parasitics $spef
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE flow
 read_sdc $::env(PNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 report_figures before
 
-# The router cannot yet route changed nets on a database read in a new
-# session (run route-6: 1.76 million violations in its first pass, breaks in
-# nets it was not given, then a crash), so the stage repairs only when
-# something misses a bar.
 set misses [count_misses]
-puts "eco: $misses misses of a bar on the router's database"
-# Written from this session, the database had other shape lists on 13,531
-# nets with nothing repaired (route-6; the extraction is the only step
-# before this point that walks the wiring), so the router's file itself is
-# what goes on.
-if {$misses == 0} {
+set short [count_short_of $hold_margin]
+puts "eco: $misses misses of a bar, $short hold checks under the $hold_margin ps margin on the router's database"
+if {$misses == 0 && $short == 0} {
     close [open $::env(PNC_ECO_NETS) w]
     file copy -force $::env(PNC_ECO_IN) $::env(PNC_ECO_OUT)
     puts "eco: nothing to repair, the router's database goes on unchanged"
@@ -151,23 +124,22 @@ global_route -start_incremental
 # changed nets, repair_design stops on their stale global routes (RSZ-0074).
 # The test_mode net to the scan port gates is constant in the flow mode and
 # would be passed over, so its case analysis is lifted for this repair.
-time_mode flow
+eco_mode flow
 unset_case_analysis [get_ports test_mode]
 repair_design -verbose
-time_mode flow
+eco_mode flow
 
 # hold repair, flow mode then shift mode
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -hold -hold_margin $repair_margin -verbose
 # With test_mode high but the core period, the shift view shows setup misses
 # that the 10 ns shift clock does not have, so setup is not guarded there.
-time_mode shift
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
-time_mode flow
+eco_mode shift
+repair_timing -hold -hold_margin $repair_margin -allow_setup_violations -verbose
+eco_mode flow
 
 if {[sta::worst_slack_cmd max] < 0} {
     repair_timing -setup -setup_margin 0 -verbose
 }
-
 # Cells that kept their master and place are locked, so that only new and
 # resized cells move while they are legalized.
 set locked {}
@@ -193,17 +165,21 @@ check_placement -verbose
 set added 0
 set resized 0
 set moved 0
+set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $placed $name]} {
         incr added
+        lappend changed_cells $inst
         continue
     }
     lassign [dict get $placed $name] master location
     if {$master ne [[$inst getMaster] getName]} {
         incr resized
+        lappend changed_cells $inst
     } elseif {$location ne [$inst getLocation]} {
         incr moved
+        lappend changed_cells $inst
     }
 }
 puts "eco: $added cells added, $resized resized, $moved moved"
@@ -222,6 +198,17 @@ dict for {name terms} $pins_before {
         lappend removed $name
     }
 }
+# Wiring on M1 and M2 that crosses a new, resized or moved cell would sit on
+# the access points the router picks for its pins, since those are chosen
+# without regard to routed wires (run eco-4, fourth form: the M2 wire of net
+# net5050 ran over the output pin of hold buffer hold9633, and the short
+# stayed through every pass). Such nets are routed again as well.
+set crossing [nets_crossing_cells $changed_cells $rerouted]
+puts "eco: [llength $crossing] nets with wiring on M1 or M2 over a changed cell"
+foreach name $crossing {
+    mark_for_global_route [$block findNet $name]
+    lappend rerouted $name
+}
 foreach name $rerouted {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -233,40 +220,83 @@ foreach name $rerouted {
 global_route -end_incremental -allow_congestion
 global_connect
 
-# Nets that keep their wiring lose their guides. The router assigns tracks
-# to every net that has guides and adds those segments to nets it then
-# leaves alone, which shorts them against the existing wires (route-2's ECO
-# saw 650,160 violations in its first pass).
+# Nets without wiring and with pins to join are routed as well.
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    if {[$net getWire] eq "NULL"} {
-        if {[$net getTermCount] > 1 && [lsearch -exact $rerouted [$net getName]] < 0} {
-            lappend rerouted [$net getName]
-        }
-    } else {
-        $net clearGuides
+    if {[$net getWire] eq "NULL" && [$net getTermCount] > 1 && [lsearch -exact $rerouted [$net getName]] < 0} {
+        lappend rerouted [$net getName]
     }
+}
+puts "eco: [llength $rerouted] nets to route again, [llength $removed] removed"
+
+# The router runs in rounds. Where a new cell sits under wiring that is held,
+# its pins cannot be reached (run eco-4, first form: 18 violations left on
+# M2 after 27 passes, 10 of them shorts, none cleared after the third pass).
+# Freeing only the held nets that the violations named moved the shorts to
+# those nets, now routed, and 12 stayed through two more rounds (run eco-4,
+# third form): their neighbours' held wiring left them no room. So every
+# held net with a shape on M1 to M3 within 1 um of a violation loses its
+# wiring and is routed in the next round. The rounds before the last stop after 10 passes;
+# the last has the 64 of the flow's own routing stage, whose other arguments
+# all three share.
+set window_margin 1.0
+set freed {}
+# PNC_ECO_ROUNDS sets fewer rounds for a trial; the flow runs three.
+set rounds [expr {[info exists ::env(PNC_ECO_ROUNDS)] ? $::env(PNC_ECO_ROUNDS) : 3}]
+for {set round 1} {[llength $rerouted] && $round <= $rounds} {incr round} {
+    clear_access_points
+    set held [hold_wiring $rerouted]
+    set held_names {}
+    foreach {net wire swire guides} $held {
+        dict set held_names [$net getName] 1
+    }
+    set report $::env(REPORTS_DIR)/5_2_eco_drc_$round.rpt
+    set passes [expr {$round < 3 ? 10 : 64}]
+    detailed_route -output_drc $report -droute_end_iter $passes -verbose 1 -drc_report_iter_step 5
+    set violations [detailed_route_num_drvs]
+    set blocking {}
+    if {$violations > 0} {
+        set windows [violation_windows $report $window_margin]
+        foreach name [concat [violation_nets $report] [held_in_windows $held $windows]] {
+            if {[dict exists $held_names $name] && [lsearch -exact $blocking $name] < 0} {
+                lappend blocking $name
+            }
+        }
+    }
+    release_wiring $held
+    puts "eco: round $round, $passes passes, router violations $violations"
+    if {$violations == 0} break
+    if {$round == $rounds} {
+        write_db $::env(RESULTS_DIR)/5_2_eco_failed.odb
+        error "eco: the router left $violations violations, database written to 5_2_eco_failed.odb"
+    }
+    puts "eco: round $round, held nets in or near violations: [llength $blocking] ([join [lrange $blocking 0 19] { }])"
+    if {![llength $blocking]} continue
+    global_route -start_incremental
+    foreach name $blocking {
+        set net [$block findNet $name]
+        mark_for_global_route $net
+        odb::dbWire_destroy [$net getWire]
+        lappend rerouted $name
+        lappend freed $name
+    }
+    global_route -end_incremental -allow_congestion
 }
 set listing [open $::env(PNC_ECO_NETS) w]
 puts $listing [join [lsort [concat $rerouted $removed]] \n]
 close $listing
-puts "eco: [llength $rerouted] nets to route again, [llength $removed] removed"
-if {[llength $rerouted]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt \
-        -droute_end_iter 64 -verbose 1
-    set violations [detailed_route_num_drvs]
-    puts "eco: router violations $violations"
-    if {$violations > 0} {
-        error "eco: the router left $violations violations"
-    }
-}
+puts "eco: [llength $rerouted] nets routed again, [llength $freed] of them freed from held wiring, [llength $removed] removed"
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
+    design_is_routed -verbose
+    write_db $::env(RESULTS_DIR)/5_2_eco_failed.odb
+    error "eco: the design has unrouted nets, database written to 5_2_eco_failed.odb"
 }
 
 write_db $::env(PNC_ECO_OUT)
 
-# timing after repair
-extract_both_corners
+# timing after repair, on the database as written
+set spef_after $::env(RESULTS_DIR)/5_2_eco_after.spef
+eco_extract $spef_after
+eco_read_parasitics $spef_after
 report_figures after
