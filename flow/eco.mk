@@ -26,11 +26,10 @@ ECO_WIRE_CHECK = mkdir -p $(FLOW_REPORTS) && \
 
 .PHONY: eco eco-wire-check
 
-# Two passes of hold repair with its routing, since the first pass's repair
-# works on estimated wires for the nets it changes (run eco-4: 6.4 ps left
-# at FF on two ends that it had counted as repaired); a pass with nothing
-# under the margin passes its input on. Then the check of every other net's
-# wiring against the router's, and fill as before.
+# Two passes of repair with its routing, since the first pass's repair works
+# on estimated wires for the nets it changes (run eco-4); a pass with no miss
+# of a bar passes its input on. Then the check of every other net's wiring
+# against the router's, and fill as before.
 eco: route
 	$(FLOW_STAGE) eco --after route \
 		--inputs $(addprefix $(FLOW_SCRIPTS)/,eco_util.tcl eco_extract.tcl eco.tcl eco_wires.tcl eco_wire_check.tcl) \

@@ -8,10 +8,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 source $::env(PNC_FLOW_DIR)/scripts/eco_util.tcl
 
-# Hold is kept 10 ps clear in both modes at both corners, for the few
-# picoseconds by which hold at the top is worse than in the block alone. The
-# repair aims 5 ps higher, for the new wires, which are estimated until the
-# router has drawn them (run eco-3 came out 3.8 ps short of its aim).
+# A repair aims at 10 ps of hold in both modes at both corners, for the few
+# picoseconds by which hold at the top is worse than in the block alone, and
+# 5 ps higher for the new wires, which are estimated until the router has
+# drawn them (run eco-3 came out 3.8 ps short of its aim).
 set hold_margin 10
 set repair_margin 15
 
@@ -104,10 +104,15 @@ report_figures before
 set misses [count_misses]
 set short [count_short_of $hold_margin]
 puts "eco: $misses misses of a bar, $short hold checks under the $hold_margin ps margin on the router's database"
-if {$misses == 0 && $short == 0} {
+# The stage repairs only a miss. Repairing hold checks that merely fall
+# short of the margin (run route-7: 245 cells in two passes, 769 nets routed
+# again) left 69 corner-to-corner spacing violations on M2 to M4, each
+# between a routed net and held wiring, which the router does not judge
+# against held shapes and sign-off's routing and DRC checks fail.
+if {$misses == 0} {
     close [open $::env(PNC_ECO_NETS) w]
     file copy -force $::env(PNC_ECO_IN) $::env(PNC_ECO_OUT)
-    puts "eco: nothing to repair, the router's database goes on unchanged"
+    puts "eco: nothing misses a bar, the router's database goes on unchanged"
     exit
 }
 
