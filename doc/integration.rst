@@ -310,10 +310,10 @@ open:
 * Hold at FF is met by 2.7 ps, at ``u_buf_l1_s1_odd.u_macro/wd_in[11]``
   (route-6 sign-off), a path inside the block that the top does not
   change. Port paths keep more: 5.2 ps of hold at FF on the FFT inputs is
-  the least (run views-readback). The flow's ECO stage, meant to lift internal
-  hold to 10 ps after routing, cannot yet route a repair (runs eco-1 and
-  eco-2), so it repairs only a miss. Run eco-3 is a trial of the repair in
-  the routing stage's own session.
+  the least (run views-readback). The flow's ECO stage repairs only a
+  miss. Lifting internal hold towards 10 ps with it took hold at FF to
+  +6.4 ps, but its routed nets broke corner spacing against the wiring it
+  held, so that database was not signed off (run route-7).
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
   compare points rest on 64 random runs of 20,000 cycles rather than on a

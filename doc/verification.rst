@@ -236,8 +236,11 @@ before, 0 after)`` and ``FAIL``, and passed the database against itself
 (69,833 nets). In run route-6 it failed 13,531 nets of a database that the
 ECO stage had read, extracted and written back with nothing repaired (the
 shape lists differ, run eco-2), and passed all 65,475 nets once the stage
-passed the router's file on unchanged. It has not yet judged a repaired
-database.
+passed the router's file on unchanged. In run route-7 it judged a
+repaired database for the first time: after two ECO passes that added 245
+cells and routed 769 distinct nets again, it passed all 64,951 other nets of the
+router's 65,475 with exactly the shape lists the router left (run eco-4
+has the same check after one pass, 64,982 nets).
 
 The ready-path check was run on the routed database of run route-3 with
 copies of the functional constraints written by

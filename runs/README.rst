@@ -157,3 +157,25 @@ with it.
      - 65,711 + 33
      - 9,275
      - eco-3.rst
+   * - eco-4
+     - 2be60d5 (flow 0b63f39 with the ECO scripts in working forms), route-6's routed database
+     - ECO stage, one pass (trial of the held-wiring router path)
+     - +22.4 (extracted, after the ECO)
+     - 0.0
+     - +6.4 (extracted, FF, after the ECO)
+     - 0
+     - 0 after the ECO's router; wiring check PASS on 64,982 nets
+     - 65,711 + 231
+     - not recorded
+     - eco-4.rst
+   * - route-7
+     - 2be60d5 (flow 16ed3ad; stages to routing those of route-6)
+     - GDS, whole sign-off run, not signed off (routing, drc)
+     - +22.2 (sign-off)
+     - 0.0
+     - +6.4 (sign-off, FF)
+     - 0
+     - 0 router; 69 corner-spacing in sign-off's routing check, 29 deck markers
+     - 65,711 + 245
+     - 9,292
+     - route-7.rst
