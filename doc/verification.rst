@@ -240,7 +240,8 @@ passed the router's file on unchanged. In run route-7 it judged a
 repaired database for the first time: after two ECO passes that added 245
 cells and routed 769 distinct nets again, it passed all 64,951 other nets of the
 router's 65,475 with exactly the shape lists the router left (run eco-4
-has the same check after one pass, 64,982 nets).
+has the same check after one pass, 64,982 nets). In run route-8, where
+nothing missed a bar, it passed all 65,475 nets with nothing listed.
 
 The ready-path check was run on the routed database of run route-3 with
 copies of the functional constraints written by

@@ -179,3 +179,14 @@ with it.
      - 65,711 + 245
      - 9,292
      - route-7.rst
+   * - route-8
+     - 2be60d5 (flow 349b3f8; stages to routing those of route-6)
+     - GDS, whole sign-off run with the record check; route-6's database again
+     - +22.6 (sign-off)
+     - 0.0
+     - +2.7 (sign-off, FF)
+     - 0
+     - 0 router, 0 deck
+     - 65,711
+     - 9,275
+     - route-8.rst

@@ -15,7 +15,12 @@ with every step passed and `SIGNOFF PASS` (28 checks passed, none open,
 nothing pending), and the release run `signoff run
 signoff/kromeriz_pnc.toml --release` on the same database at commit 3fa89ba
 gave `SIGNOFF PASS` as well (section Release). Its figures are in the table
-below and in `runs/route-6.rst`.
+below and in `runs/route-6.rst`. The flow as now committed gives the same
+database: run route-8, `make signoff` on commit 349b3f8 with the stages up
+to routing of route-6, wrote a final database and netlist equal to
+route-6's byte for byte and ended with every step passed and `SIGNOFF
+PASS` (29 checks passed, the record check against `runs/signoff.csv`
+among them).
 
 What stays open is listed in the section Release: the ECO stage's router
 path, which now routes a repair and leaves all other wiring exactly as the
@@ -30,8 +35,9 @@ netlist without taps and fillers, the pin order file, a timing model and a
 SPEF for each of SS and FF, and the SDC of the func and shift modes at SS and
 FF. `make views-check` reads every view back and holds the port slack of the
 netlist with its SPEF and the hand-off SDC to within 1 ps of the database's
-with the project SDC. Both ran on the final database of route-6 and passed
-(run views-readback). The views are not committed.
+with the project SDC. Both ran on the final database of route-6, which
+route-8 wrote again unchanged, and passed (run views-readback). The views
+are not committed.
 
 ## Targets
 
@@ -96,8 +102,8 @@ Open items, none of them a sign-off bar:
   M4, each between a routed net and a held one, which the router does not
   report (run route-7). So the stage does not repair checks that only fall
   short of its 10 ps margin, and hold at FF is met by 2.7 ps. Even with the
-  repair, two ends stayed at 6.4 and 6.6 ps: the repair re-estimates every
-  net it touches from wire-load models, which made a shared net slower
+  repair, two ends stayed at 6.4 and 6.6 ps: the repair re-estimates the
+  nets it touches from wire-load models, which made a shared net slower
   than its routed wire, so it counted them as repaired (traced in run
   route-7).
 - The specification's clock-tree targets for skew within a clock-gate
