@@ -12,6 +12,10 @@ updates the global route incrementally and calls ``detailed_route`` a
 second time. It always repairs, so that the router's second call is
 exercised.
 
+The hook and the geometry comparison below were removed from the
+repository at commit 16ed3ad, when the ECO stage took another way (run
+eco-4); commit 6d940a3 holds them.
+
 It ran on a clean clone of commit 9f63175 (whose flow equals route-6's), on
 a copy of route-6's ``5_1_grt.odb``, as ORFS's ``do-5_2_route`` at 12
 threads. It had the machine to itself until a rehearsal of the CI run
