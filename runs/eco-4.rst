@@ -13,6 +13,9 @@ form, with the guides of held nets given back (sixth form) and two passes.
 What changed in the stage
 -------------------------
 
+As the stage ran here and in route-7; commit 349b3f8 then set it back to
+repairing only a miss of a bar (run route-7 says why).
+
 - The router's database is extracted in a session of its own
   (``eco_extract.tcl``). Extraction re-encodes the wires of about 13,500
   nets without moving them (runs eco-2 and eco-3), so the session that
@@ -49,8 +52,8 @@ nets with changed pins.
 1. Held nets only. The router held 65,118 nets (1,084,486 shapes) as
    special wiring and routed the 452 nets: 83 violations after pass 0, 18
    after pass 1, and 12 to 21 from then on; stopped by hand at pass 27 with
-   18 on M2 (10 shorts, 6 end-of-line keep-outs, 2 spacing). Every
-   violation paired a new net with a held net.
+   18 on M2 (10 shorts, 6 end-of-line keep-outs, 2 spacing). Each short
+   in the report paired a net of the repair with a held net.
 2. Rounds, freeing the held nets that the violations named. The first
    round (10 passes) ended with 12 violations, and the router then crashed
    while writing its access points into the database:
