@@ -134,6 +134,18 @@ route-6's database repairs nothing, and ran again as run route-8. The
 router path stays in the stage for a database that misses a bar, and its
 corner-spacing fault is open: either the router has to see corner spacing
 against held wiring, or the stage needs a check of its own on the routed
-nets after each round, with the nets it names freed for the next. The
+nets after each round, with the nets it names freed for the next.
+
+The router's own checker can serve as that check once the wiring is given
+back. ``drt::check_drc`` over the whole die (262 s and 316 s at 6 threads)
+found 30 corner-spacing violations on route-6's routed database and 99 on
+route-7's ECO output. The 69 more are exactly the 69 of sign-off's routing
+check, and each of them names a routed net; none of the 30 does, and
+sign-off does not judge those 30 (route-6 passed). The checker's other
+kinds, none of which sign-off failed, grew by 7 end-of-line keep-outs, 1
+metal spacing and 1 minimum width (407, 100 and 15 on route-6). A loop of
+check, free the held nets named beside a routed net, and route again was
+not built or run: with the router's start-up of about 3 min a round and the
+check, it would add tens of minutes to each pass. The
 ``runs/signoff.csv`` that this run wrote was not kept; the file stays
 route-6's.
