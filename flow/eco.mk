@@ -27,8 +27,8 @@ ECO_WIRE_CHECK = mkdir -p $(FLOW_REPORTS) && \
 .PHONY: eco eco-wire-check
 
 # Two passes of repair with its routing, since the first pass's repair works
-# on estimated wires for the nets it changes (run eco-4); a pass with no miss
-# of a bar passes its input on. Then the check of every other net's wiring
+# on estimated wires for the nets it changes (run eco-4); a pass with nothing
+# to repair passes its input on. Then the check of every other net's wiring
 # against the router's, and fill as before.
 eco: route
 	$(FLOW_STAGE) eco --after route \

@@ -104,15 +104,10 @@ report_figures before
 set misses [count_misses]
 set short [count_short_of $hold_margin]
 puts "eco: $misses misses of a bar, $short hold checks under the $hold_margin ps margin on the router's database"
-# The stage repairs only a miss. Repairing hold checks that merely fall
-# short of the margin (run route-7: 245 cells in two passes, 769 nets routed
-# again) left 69 corner-to-corner spacing violations on M2 to M4, each
-# between a routed net and held wiring, which the router does not judge
-# against held shapes and sign-off's routing and DRC checks fail.
-if {$misses == 0} {
+if {$misses == 0 && $short == 0} {
     close [open $::env(PNC_ECO_NETS) w]
     file copy -force $::env(PNC_ECO_IN) $::env(PNC_ECO_OUT)
-    puts "eco: nothing misses a bar, the router's database goes on unchanged"
+    puts "eco: nothing to repair, the router's database goes on unchanged"
     exit
 }
 
@@ -241,13 +236,16 @@ puts "eco: [llength $rerouted] nets to route again, [llength $removed] removed"
 # those nets, now routed, and 12 stayed through two more rounds (run eco-4,
 # third form): their neighbours' held wiring left them no room. So every
 # held net with a shape on M1 to M3 within 1 um of a violation loses its
-# wiring and is routed in the next round. The rounds before the last stop after 10 passes;
-# the last has the 64 of the flow's own routing stage, whose other arguments
-# all three share.
+# wiring and is routed in the next round. A round that the router ends
+# clean is then checked by the router's checker on the given-back wiring
+# (check_routing), and the held nets named beside a routed net are freed
+# too. The rounds before the last stop after 10 passes; the last has the 64
+# of the flow's own routing stage, whose other arguments all share.
 set window_margin 1.0
 set freed {}
-# PNC_ECO_ROUNDS sets fewer rounds for a trial; the flow runs three.
-set rounds [expr {[info exists ::env(PNC_ECO_ROUNDS)] ? $::env(PNC_ECO_ROUNDS) : 3}]
+# PNC_ECO_ROUNDS sets fewer rounds for a trial; the flow runs four.
+set rounds [expr {[info exists ::env(PNC_ECO_ROUNDS)] ? $::env(PNC_ECO_ROUNDS) : 4}]
+set left {}
 for {set round 1} {[llength $rerouted] && $round <= $rounds} {incr round} {
     clear_access_points
     set held [hold_wiring $rerouted]
@@ -256,7 +254,7 @@ for {set round 1} {[llength $rerouted] && $round <= $rounds} {incr round} {
         dict set held_names [$net getName] 1
     }
     set report $::env(REPORTS_DIR)/5_2_eco_drc_$round.rpt
-    set passes [expr {$round < 3 ? 10 : 64}]
+    set passes [expr {$round < $rounds ? 10 : 64}]
     detailed_route -output_drc $report -droute_end_iter $passes -verbose 1 -drc_report_iter_step 5
     set violations [detailed_route_num_drvs]
     set blocking {}
@@ -270,13 +268,29 @@ for {set round 1} {[llength $rerouted] && $round <= $rounds} {incr round} {
     }
     release_wiring $held
     puts "eco: round $round, $passes passes, router violations $violations"
-    if {$violations == 0} break
-    if {$round == $rounds} {
-        write_db $::env(RESULTS_DIR)/5_2_eco_failed.odb
-        error "eco: the router left $violations violations, database written to 5_2_eco_failed.odb"
+    if {$violations > 0} {
+        if {$round == $rounds} {
+            write_db $::env(RESULTS_DIR)/5_2_eco_failed.odb
+            error "eco: the router left $violations violations, database written to 5_2_eco_failed.odb"
+        }
+    } else {
+        set left [check_routing $round $rerouted]
+        foreach marker $left {
+            foreach name [lindex $marker 1] {
+                if {[dict exists $held_names $name] && [lsearch -exact $blocking $name] < 0} {
+                    lappend blocking $name
+                }
+            }
+        }
+        if {![llength $left] || $round == $rounds} break
     }
-    puts "eco: round $round, held nets in or near violations: [llength $blocking] ([join [lrange $blocking 0 19] { }])"
-    if {![llength $blocking]} continue
+    puts "eco: round $round, held nets to free: [llength $blocking] ([join [lrange $blocking 0 19] { }])"
+    if {![llength $blocking]} {
+        # Markers that name only routed nets are the router's to clear, and
+        # it found none: nothing is left that another round could change.
+        if {$violations == 0} break
+        continue
+    }
     global_route -start_incremental
     foreach name $blocking {
         set net [$block findNet $name]
@@ -286,6 +300,11 @@ for {set round 1} {[llength $rerouted] && $round <= $rounds} {incr round} {
         lappend freed $name
     }
     global_route -end_incremental -allow_congestion
+}
+# Markers still naming a routed net go on to sign-off's routing check,
+# which judges them; they are listed in the log.
+if {[llength $left]} {
+    puts "eco: [llength $left] markers of the router's checker still name a routed net"
 }
 set listing [open $::env(PNC_ECO_NETS) w]
 puts $listing [join [lsort [concat $rerouted $removed]] \n]

@@ -173,6 +173,85 @@ proc violation_nets {report} {
     return $names
 }
 
+# Markers of a checker's report, each as {type nets layer x y}: the nets
+# that its srcs line names and the centre of its box in microns.
+proc report_markers {report} {
+    set markers {}
+    set type ""
+    set nets {}
+    set input [open $report]
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*violation type:\s*(.*\S)} $line -> type]} {
+            set nets {}
+        } elseif {[regexp {^\s*srcs:} $line]} {
+            foreach {token name} [regexp -all -inline {net:(\S+)} $line] {
+                lappend nets $name
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\) on Layer (\S+)} \
+                       $line -> x1 y1 x2 y2 layer]} {
+            lappend markers [list $type $nets $layer [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
+        }
+    }
+    close $input
+    return $markers
+}
+
+# The router judges no corner spacing between its own wires and the held
+# ones, which it reads as special wiring (run route-7: 0 router violations,
+# then 69 corner-spacing markers of sign-off's routing check, each pairing a
+# routed net with a held one). So once the wiring is given back, the
+# router's checker runs over the whole die with every net an ordinary one.
+# The checker would reuse the router's view of the design, in which the
+# held nets are still special, so the view is rebuilt first: pin_access
+# reads the design afresh (its former access points cleared, as before a
+# router call). The die is checked in horizontal strips, since the
+# checker's tile workers for the whole die at once took 33 GB in a session
+# of their own on route-7's ECO output, and 24 GB in eight strips.
+# Returns the markers that name a net in routed, the nets routed this pass.
+proc check_routing {round routed} {
+    set report $::env(REPORTS_DIR)/5_2_eco_check_$round.rpt
+    clear_access_points
+    pin_access
+    set die [[ord::get_db_block] getDieArea]
+    set strips 8
+    set height [expr {([$die yMax] - [$die yMin] + $strips - 1) / $strips}]
+    set output [open $report w]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set y1 [expr {[$die yMin] + $strip * $height}]
+        set y2 [expr {min($y1 + $height, [$die yMax])}]
+        set part $report.$strip
+        drt::check_drc -box [list [$die xMin] $y1 [$die xMax] $y2] -output_file $part
+        if {![file exists $part]} {
+            error "eco: the router's checker wrote no report for strip $strip"
+        }
+        set input [open $part]
+        puts -nonewline $output [read $input]
+        close $input
+        file delete $part
+    }
+    close $output
+    set named {}
+    foreach name $routed {
+        dict set named $name 1
+    }
+    set found {}
+    set markers [report_markers $report]
+    foreach marker $markers {
+        foreach name [lindex $marker 1] {
+            if {[dict exists $named $name]} {
+                lappend found $marker
+                break
+            }
+        }
+    }
+    puts "eco: round $round, the router's checker found [llength $markers] markers, [llength $found] of them naming a net routed again"
+    foreach marker $found {
+        lassign $marker type nets layer x y
+        puts [format "eco:   %s on %s at %.3f %.3f um: %s" $type $layer $x $y [join $nets { }]]
+    }
+    return $found
+}
+
 # Windows around the violations of the router's report, in database units,
 # as {xmin ymin xmax ymax} with the given margin in microns on every side.
 proc violation_windows {report margin} {
