@@ -253,6 +253,15 @@ for {set round 1} {[llength $rerouted] && $round <= $rounds} {incr round} {
     foreach {net wire swire guides} $held {
         dict set held_names [$net getName] 1
     }
+    # After the first round the router's view of the design is rebuilt
+    # from the database, with this round's nets held. Without it, the
+    # second round of run route-9 routed on the view that the check had
+    # built with every net ordinary, took twice as long per pass and
+    # stopped with DRT-1231, a pin without access point.
+    if {$round > 1} {
+        pin_access
+        clear_access_points
+    }
     set report $::env(REPORTS_DIR)/5_2_eco_drc_$round.rpt
     set passes [expr {$round < $rounds ? 10 : 64}]
     detailed_route -output_drc $report -droute_end_iter $passes -verbose 1 -drc_report_iter_step 5
