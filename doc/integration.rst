@@ -303,17 +303,21 @@ the late insertion delay of ``clk`` (363.0 ps at SS).
 Open items
 ----------
 
-The block is signed off (route-6, ``SIGNOFF PASS``, and the release run).
+The block is signed off (release 1.0, route-6: ``SIGNOFF PASS`` and the
+release run; the flow's newer output, route-10: ``SIGNOFF PASS``).
 Setup and hold are met in both modes at SS, TT and FF. These items are
 open:
 
-* Hold at FF is met by 2.7 ps, at ``u_buf_l1_s1_odd.u_macro/wd_in[11]``
-  (route-6 sign-off), a path inside the block that the top does not
-  change. Port paths keep more: 5.2 ps of hold at FF on the FFT inputs is
-  the least (run views-readback). The flow's ECO stage repairs only a
-  miss. Lifting internal hold towards 10 ps with it took hold at FF to
-  +6.4 ps, but its routed nets broke corner spacing against the wiring it
-  held, so that database was not signed off (run route-7).
+* In release 1.0 (route-6) hold at FF is met by 2.7 ps, at
+  ``u_buf_l1_s1_odd.u_macro/wd_in[11]``, a path inside the block that the
+  top does not change; port paths keep more, 5.2 ps on the FFT inputs at
+  the least (run views-readback). The flow's ECO stage now repairs hold
+  towards 10 ps and takes it to 6.4 ps (route-10 sign-off, at
+  ``u_buf_l0_s0_odd.u_macro/wd_in[3]``): its repair counts that end and
+  ``u_ingress0.sample_valid`` as repaired without buffering them (run
+  eco-5); its port paths keep at least 6.7 ps of hold at FF in func mode
+  and 4.4 ps in shift mode, on the FFT inputs (run route-10, views).
+  Route-10's database has not been released.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
   compare points rest on 64 random runs of 20,000 cycles rather than on a

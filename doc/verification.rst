@@ -241,7 +241,18 @@ repaired database for the first time: after two ECO passes that added 245
 cells and routed 769 distinct nets again, it passed all 64,951 other nets of the
 router's 65,475 with exactly the shape lists the router left (run eco-4
 has the same check after one pass, 64,982 nets). In run route-8, where
-nothing missed a bar, it passed all 65,475 nets with nothing listed.
+nothing missed a bar, it passed all 65,475 nets with nothing listed. In
+run route-10, after two passes that added 246 cells and routed 858
+distinct nets again, it passed all 64,863 other nets.
+
+The ECO stage's routing check (``check_routing`` in
+``flow/scripts/eco_util.tcl``) was run on route-7's ECO output, whose
+routed nets sign-off's routing check had failed on 69 corner-spacing
+violations against held wiring. It found 86 markers that name a routed
+net, the 69 among them, and so would have freed the held nets they name
+(run eco-5). In run route-10 it found 62 such corner-spacing markers after
+the first router round, 10 after the second, 5 after the third and none
+after the fourth, and sign-off's routing check then passed.
 
 The ready-path check was run on the routed database of run route-3 with
 copies of the functional constraints written by

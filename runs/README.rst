@@ -8,7 +8,7 @@ record in this folder.
 
 ``signoff.csv`` is written by the sign-off run itself (``make signoff
 SIGNOFF_ARGS=--record``, that is ``signoff run --record``), and holds the
-main figures of run route-6; sign-off's record check compares later runs
+main figures of run route-10; sign-off's record check compares later runs
 with it.
 
 .. list-table::
@@ -190,3 +190,36 @@ with it.
      - 65,711
      - 9,275
      - route-8.rst
+   * - eco-5
+     - 2be60d5 (flow c3212b9 with the trial forms), route-7's ECO output
+     - the router's checker on given-back wiring; the repair's estimate traced
+     - not timed
+     - not timed
+     - +6.38 at ``wd_in[3]`` (extracted, FF), counted +29.08 by the repair
+     - 0
+     - 86 checker markers naming a routed net, 69 of them corner spacing
+     - 65,711 + 245
+     - not recorded
+     - eco-5.rst
+   * - route-9
+     - 2be60d5 (flow ea0445d; stages to routing those of route-6)
+     - ECO stage, round 2 of pass 1, stopped (DRT-1231)
+     - +22.4 (extracted, before repair)
+     - 0.0
+     - +2.7 (extracted, FF, before repair)
+     - 0
+     - round 1: 0 router, 79 checker markers (62 corner spacing); round 2 stopped at 97
+     - 65,711 + 231
+     - not recorded
+     - route-9.rst
+   * - route-10
+     - 2be60d5 (flow 2f8dfd5; stages to routing those of route-6)
+     - GDS, whole sign-off run, recorded
+     - +22.1 (sign-off)
+     - 0.0
+     - +6.4 (sign-off, FF); +6.4 in shift mode
+     - 0
+     - 0 router; checker: 0 corner spacing after the last round; 0 deck
+     - 65,957
+     - 9,293
+     - route-10.rst

@@ -8,26 +8,23 @@ through a three-tap circular deconvolution towards the demapper. It is one
 flat ASAP7 hard macro at 1.125 GHz, built with OpenROAD-flow-scripts and the
 project's own floorplan, grid, scan, clock-tree and repair hooks.
 
-The block is **signed off**. Run route-6, the flow of commit 1b769c0 on the
-RTL frozen at 2be60d5, built from an empty build folder (the stages up to
-routing ran at commit a9a5e55, whose inputs to them are the same), ended `make signoff`
-with every step passed and `SIGNOFF PASS` (28 checks passed, none open,
-nothing pending), and the release run `signoff run
-signoff/kromeriz_pnc.toml --release` on the same database at commit 3fa89ba
-gave `SIGNOFF PASS` as well (section Release). Its figures are in the table
-below and in `runs/route-6.rst`. The flow as now committed gives the same
-database: run route-8, `make signoff` on commit 349b3f8 with the stages up
-to routing of route-6, wrote a final database and netlist equal to
-route-6's byte for byte and ended with every step passed and `SIGNOFF
-PASS` (29 checks passed, the record check against `runs/signoff.csv`
-among them).
+The block is **signed off**. Run route-10, `make signoff` on commit
+2f8dfd5 with the RTL frozen at 2be60d5, ended with every step passed and
+`SIGNOFF PASS` (28 checks passed, none open, nothing pending; the record
+check was not applicable, since the run wrote `runs/signoff.csv`). Its
+stages up to routing are those of route-6, which ran from an empty build
+folder at commit a9a5e55 with the same inputs; its ECO stage repaired hold
+under the stage's 10 ps margin (246 cells in two passes), routed the
+changed nets clean, checked that routing with the router's checker, and
+left the wiring of 64,863 other nets exactly as the router had. Its figures
+are in the table below and in `runs/route-10.rst`.
 
-What stays open is listed in the section Release: the ECO stage's router
-path, which now routes a repair and leaves all other wiring exactly as the
-router left it, but whose routed nets broke corner spacing against that
-wiring on the one run that took a repair to sign-off (run route-7); the
-margin of hold at FF (+2.7 ps in the block); and two of the specification's
-own clock-tree targets.
+Release 1.0 is route-6's database, which the release run signed off (section
+Release); route-10's database is the flow's output since, and the release
+run has not been made on it. What stays open is listed in the section
+Release: hold at FF is met by 6.4 ps, not the ECO stage's 10 ps, because
+the repair counts two ends as repaired that it does not buffer; and two of
+the specification's own clock-tree targets.
 
 `make views` writes the hand-off views from the final database into
 `build/views`: the GDS, the abstract LEF with a notch at every pin, the
@@ -35,39 +32,42 @@ netlist without taps and fillers, the pin order file, a timing model and a
 SPEF for each of SS and FF, and the SDC of the func and shift modes at SS and
 FF. `make views-check` reads every view back and holds the port slack of the
 netlist with its SPEF and the hand-off SDC to within 1 ps of the database's
-with the project SDC. Both ran on the final database of route-6, which
-route-8 wrote again unchanged, and passed (run views-readback). The views
-are not committed.
+with the project SDC. Both passed on the final database of route-6 (run
+views-readback) and again on route-10's (its record). The views are not
+committed.
 
 ## Targets
 
 ![routed layout of route-6](runs/layout-small.png)
 
+The picture is route-6's; route-10 adds the 246 cells of its hold repair
+and routes 858 of its 65,721 nets again.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS with OCV | 889 ps | +22.6 ps setup, routed, sign-off | route-6 |
-| Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-6 |
-| Hold, every corner | 0 ps | +2.7 ps at FF, +16.9 ps at SS, +11.0 ps at TT | route-6 |
-| Shift mode | 10 ns, 2 ns port budgets | setup +611 ps; hold +2.7 ps at FF | route-6 |
-| Ready-to-enable path, SS, no exception | 0 ps | +141.6 ps worst of 171 ends; far banks +162.3 ps (west) and +159.0 ps (east); no exception | route-6 |
-| Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-6 sign-off, bench |
-| Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1: 4 symbols back to back in 33,543 cycles, 25,344 beats), every subcarrier once and in order, on the RTL and the final netlist | route-6 sign-off, bench and gatesim |
-| Outline | 1.3 to 1, long edge south, frozen | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) | route-6 |
+| Core clock, SS with OCV | 889 ps | +22.1 ps setup, routed, sign-off | route-10 |
+| Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-10 |
+| Hold, every corner | 0 ps | +6.4 ps at FF, +17.7 ps at SS, +12.2 ps at TT (route-6: +2.7 ps at FF) | route-10 |
+| Shift mode | 10 ns, 2 ns port budgets | setup +611 ps; hold +6.4 ps at FF | route-10 |
+| Ready-to-enable path, SS, no exception | 0 ps | +141.5 ps worst of 171 ends; far banks +158.4 ps (`u_buf_l0_s0_even`) and +150.9 ps (`u_buf_l1_s1_odd`); no exception | route-10 |
+| Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-10 sign-off, bench |
+| Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1: 4 symbols back to back in 33,543 cycles, 25,344 beats), every subcarrier once and in order, on the RTL and the final netlist | route-10 sign-off, bench and gatesim |
+| Outline | 1.3 to 1, long edge south, frozen | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) | route-10 |
 | Starting utilization | 53% | 52.89% at floorplan | route-6 |
-| Placed cells | about 50,000 | 65,711 after routing, one lane | route-6 |
-| SLVT share | at most 32% | 13.50% | route-6 |
-| Scan chains | 8, at most 1,500 flops | 1,232 at most, all shifted intact on the routed netlist | route-6 |
-| Coverage | 90% lines and branches | 98.1% and 96.8% | route-6 sign-off |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route-6 sign-off |
-| Static IR drop | 2% per rail | 1.15% | route-6 |
-| Power, SS, bench workload | none set | 84.9 mW, of it 54.2 mW in the macros | route-6 |
-| Signal layers | M2 to M7 | M2 to M7 only, supply alone on M8 and M9 | route-6 |
-| Clock skew | derived in the specification | 61.1 ps (route-3: 109.4 ps) | route-6 |
-| Port registers | within 5% of the period of the mean (44.45 ps) | 13.4 ps | route-6 |
-| Clock slew at TT | 60 ps | 30.5 ps, 0 of 9,537 pins over (route-5: 78.2 ps) | route-6 |
-| Slew, every net | 320 ps | 295.3 ps, 0 pins over (route-5: 547 ps) | route-6 |
-| DRC, LVS | no error beyond a stock block's | 0 router violations; deck clean on its sample of windows; LVS pins and nets match | route-6 |
-| RTL against netlist | proved equal | no register differs; 23 of 29,600 points rest on random cycles | route-6 |
+| Placed cells | about 50,000 | 65,957 after the ECO stage, one lane (route-6: 65,711) | route-10 |
+| SLVT share | at most 32% | 13.45% | route-10 |
+| Scan chains | 8, at most 1,500 flops | 1,232 at most, all shifted intact on the routed netlist | route-10 |
+| Coverage | 90% lines and branches | 98.1% and 96.8% | route-10 sign-off |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | route-10 sign-off |
+| Static IR drop | 2% per rail | 1.15% | route-10 |
+| Power, SS, bench workload | none set | 84.9 mW, of it 54.2 mW in the macros | route-10 |
+| Signal layers | M2 to M7 | M2 to M7 only, supply alone on M8 and M9 | route-10 |
+| Clock skew | derived in the specification | 61.2 ps (route-3: 109.4 ps) | route-10 |
+| Port registers | within 5% of the period of the mean (44.45 ps) | 13.7 ps | route-10 |
+| Clock slew at TT | 60 ps | 32.2 ps, 0 of 9,537 pins over (route-5: 78.2 ps) | route-10 |
+| Slew, every net | 320 ps | 295.3 ps, 0 pins over (route-5: 547 ps) | route-10 |
+| DRC, LVS | no error beyond a stock block's | 0 router violations; deck clean on its sample of windows; LVS pins and nets match | route-10 |
+| RTL against netlist | proved equal | no register differs; 23 of 29,600 points rest on random cycles | route-10 |
 
 Figures name the run in `runs/` that produced them, and each run names its
 RTL commit. Misses of a sign-off check would stand in `signoff/pending`,
@@ -92,20 +92,21 @@ withheld ready, frozen outline).
 
 Open items, none of them a sign-off bar:
 
-- The ECO stage repairs a routed database only when it misses a bar.
-  Its router path holds every other net as fixed special wiring, clears
-  the router's former access points, and routes the changed nets and
-  those with M1 or M2 wiring over a changed cell; on route-6's database it
-  routed a repair of 245 cells to 0 router violations and left the wiring
-  of 64,951 other nets exactly as the router had (runs eco-4, route-7).
-  But sign-off then found 69 corner-to-corner spacing violations on M2 to
-  M4, each between a routed net and a held one, which the router does not
-  report (run route-7). So the stage does not repair checks that only fall
-  short of its 10 ps margin, and hold at FF is met by 2.7 ps. Even with the
-  repair, two ends stayed at 6.4 and 6.6 ps: the repair re-estimates the
-  nets it touches from wire-load models, which made a shared net slower
-  than its routed wire, so it counted them as repaired (traced in run
-  route-7).
+- Hold at FF is met by 6.4 ps, not by the ECO stage's 10 ps margin. Two
+  ends, `u_buf_l0_s0_odd.u_macro/wd_in[3]` and `u_ingress0.sample_valid`,
+  are counted repaired by the hold repair and get no buffer in either
+  pass: inside the repair, a net whose pins it did not change is timed
+  with new parasitics 6.8 fF heavier than extracted. The global route as
+  the source of estimates does not change it; the cause was not found
+  (run eco-5).
+- The ECO stage's router does not judge corner spacing between the nets it
+  routes and the wiring it holds; the stage's own check with the router's
+  checker after each round covers it (62 such markers after the first
+  round of route-10, none after the fourth). Each check takes about 4 min
+  and up to 31 GB with the router's session. 19 markers of that checker on
+  routed nets stay, all within 30 nm of the edge of one of its tiles, of
+  the kinds sign-off's routing check does not count (runs eco-5,
+  route-10).
 - The specification's clock-tree targets for skew within a clock-gate
   branch (37.3 ps at FF against 10 ps) and for the earliest macro clock
   (1.8 ps earlier than its target at SS) are missed (run route-6).
@@ -137,7 +138,7 @@ database and the floorplan check.
 | `make bench` | sign-off's lock, design and bench checks |
 | `make mutants` | the same with mutants |
 | `make xprop` | four-state simulation after reset |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages under `build/flow`; each reruns only when its inputs' content changed; `eco` extracts the router's database in a session of its own and times it in both modes at SS and FF; where something misses a bar, it repairs it in up to two passes and routes the changed nets with every other net held as fixed wiring (run route-7: 0 router violations, but 69 corner-spacing violations against held wiring in sign-off); with no miss it passes the router's database on; either way it checks that every other net's wiring is exactly the router's |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | flow stages under `build/flow`; each reruns only when its inputs' content changed; `eco` extracts the router's database in a session of its own and times it in both modes at SS and FF; where something misses a bar or hold is under 10 ps, it repairs it in up to two passes and routes the changed nets with every other net held as fixed wiring, in up to four rounds, each round the router ends clean followed by the router's checker on the given-back wiring, whose markers free the held nets they name for the next round (run route-10); with nothing to repair it passes the router's database on; either way it checks that every other net's wiring is exactly the router's |
 | `make layout-pictures` | layout and congestion pictures of the final database |
 | `make check-targets` | own checks of SLVT share and signal layers |
 | `make clock-groups` | clock arrival and skew by tree group, per clock and corner |
@@ -159,7 +160,7 @@ database and the floorplan check.
 | `tb/` | top-level testbench |
 | `tests/cases/` | vectors generated by `model/gen_cases.py` |
 | `tests/xprop/` | four-state reset check |
-| `flow/` | ORFS configuration, constraints, pin order, grid and hook scripts; `flow/trials/` holds the router test of the ECO stage's access points, which the flow does not call (run eco-4) |
+| `flow/` | ORFS configuration, constraints, pin order, grid and hook scripts; `flow/trials/` holds the router test of the ECO stage's access points (run eco-4) and the trace of its hold repair's estimate (runs route-7, eco-5), which the flow does not call |
 | `scripts/` | flow stage runner and the floorplan check |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `runs/` | run table and run records |
