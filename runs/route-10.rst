@@ -156,6 +156,16 @@ The sign-off run wrote ``runs/signoff.csv`` from these figures (commit
 709664d). Against route-6, hold at FF rose by 3.7 ps and setup at SS fell by
 0.5 ps; the standard-cell area grew by 17.9 um2.
 
+Layout
+------
+
+``make layout-pictures FLOW_THREADS=2`` on route-10's final database wrote
+the picture below (``runs/route-10.png``): route-6's placement and routing
+with the 246 cells of the hold repair, which are too small to see at this
+scale.
+
+.. image:: route-10.png
+
 Views
 -----
 

@@ -38,10 +38,7 @@ committed.
 
 ## Targets
 
-![routed layout of route-6](runs/layout-small.png)
-
-The picture is route-6's; route-10 adds the 246 cells of its hold repair
-and routes 858 of its 65,721 nets again.
+![routed layout of route-10](runs/route-10.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
