@@ -223,3 +223,14 @@ with it.
      - 65,957
      - 9,293
      - route-10.rst
+   * - route-11
+     - 2be60d5 (flow 2f8dfd5, from an empty build folder)
+     - GDS, whole sign-off run with the record check; route-10's database again
+     - +22.1 (sign-off)
+     - 0.0
+     - +6.4 (sign-off, FF); +6.4 in shift mode
+     - 0
+     - 0 router; checker: 0 corner spacing after the last round; 0 deck
+     - 65,957
+     - 9,293
+     - route-11.rst

@@ -8,20 +8,21 @@ through a three-tap circular deconvolution towards the demapper. It is one
 flat ASAP7 hard macro at 1.125 GHz, built with OpenROAD-flow-scripts and the
 project's own floorplan, grid, scan, clock-tree and repair hooks.
 
-The block is **signed off**. Run route-10, `make signoff` on commit
-2f8dfd5 with the RTL frozen at 2be60d5, ended with every step passed and
-`SIGNOFF PASS` (28 checks passed, none open, nothing pending; the record
-check was not applicable, since the run wrote `runs/signoff.csv`). Its
-stages up to routing are those of route-6, which ran from an empty build
-folder at commit a9a5e55 with the same inputs; its ECO stage repaired hold
-under the stage's 10 ps margin (246 cells in two passes), routed the
-changed nets clean, checked that routing with the router's checker, and
-left the wiring of 64,863 other nets exactly as the router had. Its figures
-are in the table below and in `runs/route-10.rst`.
+The block is **signed off**. Run route-11, the committed flow (commit
+2f8dfd5, RTL frozen at 2be60d5) from an empty build folder, ended `make
+signoff` with every step passed and `SIGNOFF PASS` (29 checks passed, the
+record check against `runs/signoff.csv` among them, none open, nothing
+pending). Its ECO stage repaired hold under the stage's 10 ps margin (246
+cells in two passes), routed the changed nets clean, checked that routing
+with the router's checker, and left the wiring of 64,863 other nets exactly
+as the router had. Its final database and netlist are equal byte for byte
+to those of run route-10, the same flow on route-6's routed database, which
+wrote `runs/signoff.csv`; the figures in the table below are route-10's
+and stand for both (`runs/route-10.rst`, `runs/route-11.rst`).
 
 Release 1.0 is route-6's database, which the release run signed off (section
-Release); route-10's database is the flow's output since, and the release
-run has not been made on it. What stays open is listed in the section
+Release); route-10's and route-11's database is the flow's output since,
+and the release run has not been made on it. What stays open is listed in the section
 Release: hold at FF is met by 6.4 ps, not the ECO stage's 10 ps, because
 the repair counts two ends as repaired that it does not buffer; and two of
 the specification's own clock-tree targets.
