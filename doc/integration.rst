@@ -7,11 +7,17 @@ carrier. This note gives what the top needs beyond the interface manual: the
 placement of the copies, the supplies, the clocks and resets, the test ports,
 the views and the items still open.
 
-The figures below come from the final database of run route-6 (the flow of
-commit 1b769c0 on the RTL of commit 2be60d5), which is signed off and is
-release 1.0, and from its sign-off run. They were measured by ``make views``
-and ``make views-check`` unless another source is named. They will change
-when the views are written from a later run.
+Release 1.1 is the final database of run route-11 (the flow of commit
+2f8dfd5 on the RTL of commit 2be60d5), equal byte for byte to route-10's.
+It is route-6's database, release 1.0, with the ECO stage's hold repair:
+246 cells added, 858 nets routed again, every other net's wiring
+unchanged. The clock table and the hold figures below are route-10's
+(``make views`` and its sign-off run); the figures marked route-6 were
+measured on release 1.0 and not again. Of the figures route-10 measured
+again, hold changed by a few picoseconds and the clock arrivals by up to
+2.7 ps; everything else the top uses (pins, grid, supplies, scan chains)
+is the same. Figures come from ``make views`` and ``make views-check``
+unless another source is named.
 
 Instances
 ---------
@@ -98,7 +104,7 @@ from the mean clock arrival at the block's registers. To balance, the top
 delivers the clock to the block's pin earlier than to the neighbours'
 registers by the block's insertion delay.
 
-.. list-table:: Clock insertion delay from the block's pin, func mode (route-6)
+.. list-table:: Clock insertion delay from the block's pin, func mode (route-10; route-6 in brackets)
    :header-rows: 1
 
    * - Clock
@@ -110,32 +116,32 @@ registers by the block's insertion delay.
    * - ``clk``
      - SS
      - 8,622
-     - 343.5
-     - 317.5 to 378.7
-     - 61.2
+     - 346.0 (343.5)
+     - 320.2 to 381.4 (317.5 to 378.7)
+     - 61.2 (61.2)
    * - ``clk``
      - FF
      - 8,622
-     - 223.3
-     - 209.5 to 248.6
-     - 39.1
+     - 225.2 (223.3)
+     - 211.5 to 250.6 (209.5 to 248.6)
+     - 39.1 (39.1)
    * - ``hclk``
      - SS
      - 915
-     - 180.8
-     - 167.6 to 196.4
-     - 28.8
+     - 180.8 (180.8)
+     - 167.8 to 196.4 (167.6 to 196.4)
+     - 28.6 (28.8)
    * - ``hclk``
      - FF
      - 915
-     - 110.7
-     - 99.8 to 121.9
-     - 22.1
+     - 110.7 (110.7)
+     - 99.9 to 121.9 (99.8 to 121.9)
+     - 22.0 (22.1)
 
 Skew is the spread between the earliest and the latest register. The means
-equal the clock arrivals of the route-6 sign-off run, which gives 266.3 ps
-for ``clk`` and 135.0 ps for ``hclk`` at TT, a corner for which no views are
-written. The port registers of ``clk`` lie within 13.4 ps of the mean at SS,
+equal the clock arrivals of the route-10 sign-off run, which gives 268.4 ps
+for ``clk`` and 135.1 ps for ``hclk`` at TT, a corner for which no views are
+written. The port registers of ``clk`` lie within 13.7 ps of the mean at SS,
 against the 44.45 ps that sign-off allows.
 
 The hand-off constraints take the late and early arrival of the register
@@ -303,8 +309,8 @@ the late insertion delay of ``clk`` (363.0 ps at SS).
 Open items
 ----------
 
-The block is signed off (release 1.0, route-6: ``SIGNOFF PASS`` and the
-release run; the flow's newer output, route-10: ``SIGNOFF PASS``).
+The block is signed off (release 1.1, route-11: ``SIGNOFF PASS`` and the
+release run; release 1.0, route-6, likewise).
 Setup and hold are met in both modes at SS, TT and FF. These items are
 open:
 
@@ -316,8 +322,8 @@ open:
   ``u_buf_l0_s0_odd.u_macro/wd_in[3]``): its repair counts that end and
   ``u_ingress0.sample_valid`` as repaired without buffering them (run
   eco-5); its port paths keep at least 6.7 ps of hold at FF in func mode
-  and 4.4 ps in shift mode, on the FFT inputs (run route-10, views).
-  Route-10's database has not been released.
+  and 4.4 ps in shift mode, on the FFT inputs (run route-10, views). That
+  database is release 1.1.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
   compare points rest on 64 random runs of 20,000 cycles rather than on a

@@ -20,9 +20,9 @@ to those of run route-10, the same flow on route-6's routed database, which
 wrote `runs/signoff.csv`; the figures in the table below are route-10's
 and stand for both (`runs/route-10.rst`, `runs/route-11.rst`).
 
-Release 1.0 is route-6's database, which the release run signed off (section
-Release); route-10's and route-11's database is the flow's output since,
-and the release run has not been made on it. What stays open is listed in the section
+Release 1.1 is that database, on which the release run `signoff run
+signoff/kromeriz_pnc.toml --release` also gave `SIGNOFF PASS`; release 1.0
+was route-6's (section Release). What stays open is listed in the section
 Release: hold at FF is met by 6.4 ps, not the ECO stage's 10 ps, because
 the repair counts two ends as repaired that it does not buffer; and two of
 the specification's own clock-tree targets.
@@ -73,13 +73,22 @@ which is empty.
 
 ## Release
 
-Release 1.0 is the final database of run route-6 (flow commit 1b769c0, RTL
+Release 1.1 is the final database of run route-11 (flow commit 2f8dfd5, RTL
+2be60d5), built from an empty build folder: `make signoff` passed every
+step, and at commit 709664d, which holds the recorded figures (route-10's,
+on a database equal byte for byte), `signoff run
+signoff/kromeriz_pnc.toml --release` gave `SIGNOFF PASS` (29 passed, the
+record check among them, nothing pending). `make views` and `make
+views-check` passed on route-10's equal database. `runs/release-1.1.rst`
+says how it was made and what it does not cover.
+
+Release 1.0 was the final database of run route-6 (flow commit 1b769c0, RTL
 2be60d5): `make signoff` passed every step at commit 9f63175, `make views`
 and `make views-check` passed on the same database, and at commit 3fa89ba,
 which holds the recorded figures, `signoff run
 signoff/kromeriz_pnc.toml --release` gave `SIGNOFF PASS` (29 passed, the
 record check among them, nothing pending). `runs/release-1.0.rst` says how
-the run was made and compares it with the figures above.
+the run was made and compares it with route-6's figures.
 
 Signed off: function (bench, coverage, mutants, gate-level simulation on
 the synthesized and the final netlist, RTL against netlist, equivalence),
