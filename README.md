@@ -109,11 +109,11 @@ Open items, none of them a sign-off bar:
 - The ECO stage's router does not judge corner spacing between the nets it
   routes and the wiring it holds; the stage's own check with the router's
   checker after each round covers it (62 such markers after the first
-  round of route-10, none after the fourth). Each check takes about 4 min
-  and up to 31 GB with the router's session. 19 markers of that checker on
-  routed nets stay, all within 30 nm of the edge of one of its tiles, of
-  the kinds sign-off's routing check does not count (runs eco-5,
-  route-10).
+  round of route-10, none after the fourth). Each check takes about 4 min,
+  and the whole stage about 75 min with a peak near 31 GB when it repairs
+  (routes 10 and 11). 19 markers of that checker on routed nets stay, all
+  within 30 nm of the edge of one of its tiles; sign-off's routing check,
+  which leaves out such markers, passed (runs eco-5, route-10).
 - The specification's clock-tree targets for skew within a clock-gate
   branch (37.3 ps at FF against 10 ps) and for the earliest macro clock
   (1.8 ps earlier than its target at SS) are missed (run route-6).
