@@ -51,18 +51,20 @@ edge of the first row, each naming one net, and two on M3 at (145.1,
 95.8) um, where a corner-spacing marker names the same two nets. The strips find
 fewer markers in all (570 against 657) but none fewer of those that name a
 routed net. The whole die in one call would need 33 GB beside the ECO
-session's own 27 GB, so the stage checks in strips, and in its own session:
-``pin_access`` rebuilds the router's view of the design from the database,
-in which the held nets are ordinary again, where the checker would
-otherwise reuse the view of the last router call. The third form is the
-stage's procedure itself, called from a five-line session that reads the
-database and the list of nets.
+session's own 27 GB, so the stage checks in strips inside its own
+session. There ``pin_access`` first rebuilds the router's view of the
+design from the database, in which the held nets are ordinary again;
+without it the checker would reuse the view of the last router call. The
+third form is the stage's procedure itself, called from a five-line session
+that reads the database and the list of nets.
 
 What the stage does with it (commit ea0445d): after each router round that
 ends with 0 violations, the wiring is given back and checked; every held
 net named in a marker beside a routed net loses its wiring and is routed in
 the next round, with the round's routed nets. Up to four rounds run; a
 marker that names only routed nets is left to the router, which found none.
+Since commit 2f8dfd5 the view is rebuilt again after the nets of each later
+round are held, before the router's call (run route-9 says why).
 
 The repair's estimate
 ---------------------
