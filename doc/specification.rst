@@ -706,16 +706,22 @@ at every register clock pin to 60 ps at TT.
      - Route-3, FF
      - Route-6, SS
      - Route-6, FF
+     - Route-11, SS
+     - Route-11, FF
    * - flops of one clock-gate branch, skew
      - at most 10 ps at FF
      - 1.4 to 34.2 ps
      - 1.4 to 33.0 ps
      - 8.9 to 57.8 ps
      - 6.5 to 37.3 ps (missed on 10 of 14 branches)
+     - 8.9 to 57.9 ps
+     - 6.6 to 37.4 ps (missed on 10 of 14 branches)
    * - ``clk`` register leaves, skew
      - at most 80 ps at SS, 50 ps at FF
      - 114.4 ps
      - 57.1 ps
+     - 28.0 ps
+     - 16.8 ps
      - 28.0 ps
      - 16.8 ps
    * - all ``clk`` registers, skew
@@ -724,24 +730,32 @@ at every register clock pin to 60 ps at TT.
      - 74.8 ps
      - 63.9 ps
      - 40.4 ps
+     - 64.0 ps
+     - 40.4 ps
    * - port registers, from the register mean
      - within 44.45 ps (sign-off's bar) at every corner
      - -50.1 ps
      - +39.3 ps
      - -14.0 ps
      - -8.2 ps
+     - -14.2 ps
+     - -8.4 ps
    * - macros, from the register mean
      - -40 to 0 ps at every corner
      - +25.1 to +94.0 ps
      - +21.8 to +70.6 ps
      - -41.8 to -18.2 ps (``u_est.u_macro`` missed by 1.8 ps)
      - -24.6 to -5.6 ps
+     - -42.0 to -18.5 ps (``u_est.u_macro`` missed by 2.0 ps)
+     - -24.8 to -5.8 ps
    * - all ``hclk`` registers, skew
      - at most 80 ps at SS, 50 ps at FF
      - 14.8 ps
      - 14.7 ps
      - 29.1 ps
      - 22.4 ps
+     - 28.9 ps
+     - 22.3 ps
 
 The bound of 10 ps within a branch stays below the 13 ps that the flow's
 margin leaves to a loaded link, so links along a branch need no buffer for
@@ -757,10 +771,12 @@ most of the period unused, and their read data gains what their clock pin
 gives up. The same rules hold along the plain tree for flops on neighbouring
 leaves, which the chains link within a 10 um band.
 
-The route-3 and route-6 figures come from ``make clock-groups`` on the final
-database of each run, with the parasitics that sign-off extracted for each
-corner and without the derates. Each figure is the late arrival of the rising edge at
+The route-3, route-6 and route-11 figures come from ``make clock-groups`` on
+the final database of each run, with the parasitics that sign-off extracted
+for each corner and without the derates. Route-11's database is route-6's
+with the ECO stage's hold repair, which routed one leaf clock net again. Each figure is the late arrival of the rising edge at
 the clock pin, and a group's skew is its latest arrival less its earliest.
 They run 2 to 6% above the figures of sign-off's clocks check, which gives a
-``clk`` mean of 341.3 ps at SS against 349.2 ps here on route-3, and
-343.5 ps against 351.1 ps on route-6.
+``clk`` mean of 341.3 ps at SS against 349.2 ps here on route-3,
+343.5 ps against 351.1 ps on route-6, and 346.0 ps against 353.5 ps on
+route-11.

@@ -52,9 +52,9 @@ What the release does not cover
   its repair counts two ends as repaired that it does not buffer (run
   eco-5). On the FFT inputs, hold at FF is 6.7 ps in func mode and 4.4 ps
   in shift mode (run route-10, section Views).
-- Two of the specification's own clock-tree targets are missed (skew within
-  a clock-gate branch, and the earliest macro by 1.8 ps at SS); neither is
-  a sign-off bar (run route-6; not measured again after the ECO stage,
-  which adds data-path cells and routed one leaf clock net again,
-  ``clknet_leaf_551_clk_regs``).
+- Two of the specification's own clock-tree targets are missed: skew
+  within a clock-gate branch, 37.4 ps at FF against 10 ps, and the earliest
+  macro, 2.0 ps earlier than its target at SS (``make clock-groups`` on this
+  database, which routed one leaf clock net, ``clknet_leaf_551_clk_regs``,
+  again; route-6: 37.3 and 1.8 ps). Neither is a sign-off bar.
 - No top has routed to the block's pins or run DRC on the abutment.

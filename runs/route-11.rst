@@ -70,3 +70,16 @@ figure as route-10 recorded it:
 The figures of route-10's record (``runs/route-10.rst``) and
 ``runs/signoff.csv`` therefore stand for the committed flow from an empty
 build folder.
+
+Clock groups
+------------
+
+``make clock-groups FLOW_THREADS=8`` on the final database, with sign-off's
+parasitics and no derates, measured the specification's own tree targets
+(section Clocks of the specification, whose table now has route-11's
+columns): skew within a clock-gate branch 6.6 to 37.4 ps at FF, over the
+10 ps target on 10 of 14 branches (route-6: 37.3 ps); macros -42.0 to
+-18.5 ps from the register mean at SS, ``u_est.u_macro`` 2.0 ps earlier
+than the -40 ps target (route-6: 1.8 ps); every other group within its
+target. The ECO stage added no clock buffer; it routed one leaf clock net,
+``clknet_leaf_551_clk_regs``, again.

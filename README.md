@@ -115,8 +115,9 @@ Open items, none of them a sign-off bar:
   within 30 nm of the edge of one of its tiles; sign-off's routing check,
   which leaves out such markers, passed (runs eco-5, route-10).
 - The specification's clock-tree targets for skew within a clock-gate
-  branch (37.3 ps at FF against 10 ps) and for the earliest macro clock
-  (1.8 ps earlier than its target at SS) are missed (run route-6).
+  branch (37.4 ps at FF against 10 ps) and for the earliest macro clock
+  (2.0 ps earlier than its target at SS) are missed (route-11's database,
+  `make clock-groups`; route-6: 37.3 and 1.8 ps).
 - Sign-off's DRC deck ran on 149 of 744 windows; the kit has no LVS deck,
   and the SRAM macros are black boxes with typical timing views only.
 - 23 of 29,600 compare points of the RTL against the netlist rest on random
