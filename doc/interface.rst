@@ -294,6 +294,14 @@ Registers
      - RO
      - 0
      - symbols swept since the core reset, modulo 2^32
+   * - 0x018
+     - ``SATURATED``
+     - RO
+     - 0
+     - added in release 1.2. Bits 12:0 ``COUNT``, the number of output
+       subcarriers of the latest completed symbol, both layers, that left with
+       a saturated component (0 to 6,336). Bits 31:16 ``SYMBOL``, bits 15:0 of
+       ``SYMBOL_COUNT`` when that symbol was completed
    * - 0x040 + 4c
      - ``CHUNK_START0[c]``
      - RW
@@ -338,9 +346,23 @@ writes.
      - a slot started filling with no complete estimate load
 
 Writing 1 to a ``STATUS`` bit clears it. An event that reaches the fabric in
-the same cycle as the write sets the bit again. ``STATUS`` and
-``SYMBOL_COUNT`` follow the core within about 15 ``hclk`` cycles, and within
-about 65 ``clk`` cycles more after a core reset.
+the same cycle as the write sets the bit again. ``STATUS``,
+``SYMBOL_COUNT`` and ``SATURATED`` follow the core within about 15 ``hclk``
+cycles, and within about 65 ``clk`` cycles more after a core reset.
+
+A symbol is completed when its last beat transfers to the demapper (section
+Demapper output), which is also when ``SYMBOL_COUNT`` counts it. A
+subcarrier counts in ``SATURATED.COUNT`` when its real or imaginary part was
+saturated to 12 bits, whichever layer and lane carried it. ``SATURATED`` and
+``SYMBOL_COUNT`` are updated together from one copy of the core's status, so
+``SATURATED.SYMBOL`` equals bits 15:0 of ``SYMBOL_COUNT`` read in the same
+cycle, and a read of ``SATURATED`` that meets an update returns either the old
+or the new pair, never a mix. A core reset clears the core's count with
+``SYMBOL_COUNT``. Like ``SYMBOL_COUNT``, ``SATURATED`` keeps the value from
+before the reset until the core's status after the reset reaches the fabric,
+and then reads zero until a symbol completes. A symbol cut by a core reset is
+not counted. From the first cycle after a fabric reset, ``SATURATED`` reads
+zero until the core's status next reaches the fabric.
 
 Configuration
 -------------

@@ -403,6 +403,60 @@ transfer leaves them stable and the core copies a consistent set. Status
 crosses back the same way, as a snapshot of the events since the previous
 one.
 
+Saturation count
+~~~~~~~~~~~~~~~~
+
+Added in release 1.2. The output stage counts the subcarriers of each symbol
+that leave with a saturated component, so that firmware can set the FFT's
+output scaling from the size of the clipping rather than from the sticky
+``STATUS.SATURATION`` bit alone. The count is made where the beats transfer,
+since a symbol is complete on the transfer of its last beat, which is also
+the edge that advances the symbol count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Register (RTL name)
+     - Clock
+     - Content
+   * - ``u_output.saturated_q``
+     - ``clk``
+     - one bit per lane, loaded with the beat into the output register, set
+       when either component of that lane's subcarrier was saturated
+   * - ``u_output.running_saturated_q``
+     - ``clk``
+     - 13 bits, the count of the symbol in progress: each transferred beat
+       adds its set bits, and the transfer of the last beat clears it
+   * - ``u_output.symbol_saturated_q``
+     - ``clk``
+     - 13 bits, loaded on the transfer of a symbol's last beat with that
+       symbol's total, in the same edge as the symbol count
+   * - ``u_status_cdc.snapshot_saturated_q``
+     - ``clk``
+     - taken with ``snapshot_count_q`` on every status snapshot, no reset
+   * - ``u_status_cdc.status_saturated``
+     - ``hclk``
+     - loaded with ``status_symbol_count`` when the fabric takes a snapshot
+
+A symbol has 6,336 subcarriers over both layers, so 13 bits hold any count.
+The count crosses to ``hclk`` inside the existing status snapshot, beside the
+symbol count, and is qualified by the same synchronized request. The
+fabric's ``SATURATED`` register is built from its copy of the count and the
+low 16 bits of its copy of the symbol count. Both come from one snapshot and
+are loaded in one edge, so a read never pairs the count of one symbol with
+the number of another, and ``SATURATED.SYMBOL`` always equals the low 16 bits
+that ``SYMBOL_COUNT`` reads at the same time.
+
+A core reset clears the running count, the symbol total and the symbol count
+together. A symbol cut by the reset is never completed, so its partial count
+is lost with it. The fabric keeps showing the last snapshot until the status
+crossing delivers the first snapshot after the reset, which reads zero in
+both fields. A fabric reset clears the fabric's copies, so ``SATURATED`` reads
+zero from the first cycle after ``hresetn`` rises until the next snapshot.
+The count adds 53 flops and their adders to the design, and changes no port,
+macro, clock or timing path of the sweep.
+
 Port budgets
 ------------
 
