@@ -210,3 +210,83 @@ the cases above.
      - Each lane keeps a third tap set and moves a slot's old taps there when
        they are replaced while that slot's symbol is still being output.
      - ``slot_release`` with 9 held beats
+
+Release 1.2 review
+------------------
+
+The plan of the saturation count (specification, section Saturation count,
+and the ``SATURATED`` register of the interface manual) was reviewed before
+the change was written, against the requirements and the interface manual
+alone. Cases worked through: a symbol with no saturation, one saturated on
+every subcarrier, a core reset alone and a fabric reset alone in mid-symbol,
+a read in the first cycle after each reset ends, and a read that meets the
+snapshot update. Each finding was fixed in the plan before the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E-1
+     - The plan loaded the fabric's count from the symbol count, so five
+       clean symbols would read a count of 5 and a fully saturated one 1.
+     - medium
+     - The fabric's count is loaded from the count's snapshot, in the edge
+       that loads the symbol count, and is cleared by ``hresetn``.
+     - ``saturation`` and ``workload``: ``SATURATED`` after each symbol
+       against the model's count
+   * - E-2
+     - The manual bounded the update only loosely, gave no rule for the
+       first read after either reset, and read as if the value could not
+       change while the core is in reset.
+     - medium
+     - The manual states the first read after each reset (zero for 16
+       ``hclk`` cycles after ``hresetn``, the pre-reset pair after
+       ``rst_n``) and that a snapshot taken before a core reset can still
+       arrive during it.
+     - ``core_reset`` and ``fabric_reset``: reads during each reset and in
+       the first cycle after it ends
+   * - E-3
+     - The pairing of ``SATURATED.SYMBOL`` with ``SYMBOL_COUNT`` "read in the
+       same cycle" cannot be observed, since one transfer reads one
+       register, and two reads can straddle an update.
+     - low
+     - The manual says that both copies are loaded in one edge, that two
+       reads can straddle an update, and that ``SATURATED`` alone gives a
+       matched pair.
+     - ``saturated_read``: back-to-back reads of ``SATURATED`` while symbols
+       complete, each a pair of the model
+   * - E-4
+     - "Saturated" was not defined at the rails, so a part that rounds to
+       2047 and one that is clipped to 2047 give the same output but not
+       the same count.
+     - low
+     - Saturated means a rounded value outside -2048 to 2047 before
+       clipping, flagged per subcarrier by the lane and the model.
+     - model tests of the flag at the rails
+   * - E-5
+     - A count register held with the beat and counters enabled by every
+       transfer would load the ready-to-enable net.
+     - low
+     - The count adds beats as they enter the output register and takes
+       ``ready_q`` only through the last-beat transfer that advances the
+       symbol count.
+     - ready-path check and sign-off timing on the ECO's database
+   * - E-6
+     - The new bus from ``clk`` to ``hclk`` could be left unconstrained or
+       timed as a synchronous path if the constraints named the snapshot
+       registers.
+     - low
+     - None needed: the constraints bound every path between the two clocks
+       by clock, and the qualified crossing names ``u_status_cdc.snapshot_*``.
+     - sign-off crossings and timing on the ECO's database
+   * - E-7
+     - The plan gave 53 flops, which held at one lane only.
+     - low
+     - Four 13-bit registers, 52 flops at either lane count.
+     - the ECO's run record (registers added)
+

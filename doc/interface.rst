@@ -352,17 +352,28 @@ cycles, and within about 65 ``clk`` cycles more after a core reset.
 
 A symbol is completed when its last beat transfers to the demapper (section
 Demapper output), which is also when ``SYMBOL_COUNT`` counts it. A
-subcarrier counts in ``SATURATED.COUNT`` when its real or imaginary part was
-saturated to 12 bits, whichever layer and lane carried it. ``SATURATED`` and
-``SYMBOL_COUNT`` are updated together from one copy of the core's status, so
-``SATURATED.SYMBOL`` equals bits 15:0 of ``SYMBOL_COUNT`` read in the same
-cycle, and a read of ``SATURATED`` that meets an update returns either the old
-or the new pair, never a mix. A core reset clears the core's count with
-``SYMBOL_COUNT``. Like ``SYMBOL_COUNT``, ``SATURATED`` keeps the value from
-before the reset until the core's status after the reset reaches the fabric,
-and then reads zero until a symbol completes. A symbol cut by a core reset is
-not counted. From the first cycle after a fabric reset, ``SATURATED`` reads
-zero until the core's status next reaches the fabric.
+subcarrier counts in ``SATURATED.COUNT`` when its real or imaginary part,
+rounded, lies outside -2048 to 2047 and is therefore clipped to 12 bits,
+whichever layer and lane carried it. A part that rounds to 2047 or to -2048
+is not clipped and does not count.
+
+The fabric loads its copies of ``SYMBOL_COUNT`` and ``SATURATED`` in one
+``hclk`` edge from one copy of the core's status, so a read of ``SATURATED``
+returns either the pair before an update or the pair after it, never a mix.
+Two reads, one of each register, can straddle an update. Firmware that
+needs the count of a known symbol reads ``SATURATED`` alone and takes the
+symbol number from its ``SYMBOL`` field.
+
+A core reset clears the core's count with ``SYMBOL_COUNT``. A symbol cut by
+the reset is not counted. A symbol completed just before the reset took
+effect can still reach the fabric during the reset, so the value read can
+change once while the core is in reset. After ``rst_n`` rises the fabric
+keeps the pair from before the reset for at least 63 ``clk`` cycles, so a
+read in the first cycle after the reset ends returns that pair. Once the
+core's status after the reset reaches the fabric, ``SATURATED`` and
+``SYMBOL_COUNT`` read zero until a symbol completes. After ``hresetn`` rises,
+``SATURATED`` and ``SYMBOL_COUNT`` read zero for at least 16 ``hclk``
+cycles, until the core's status next reaches the fabric.
 
 Configuration
 -------------

@@ -409,53 +409,69 @@ Saturation count
 Added in release 1.2. The output stage counts the subcarriers of each symbol
 that leave with a saturated component, so that firmware can set the FFT's
 output scaling from the size of the clipping rather than from the sticky
-``STATUS.SATURATION`` bit alone. The count is made where the beats transfer,
-since a symbol is complete on the transfer of its last beat, which is also
-the edge that advances the symbol count.
+``STATUS.SATURATION`` bit alone. A component is saturated when its rounded
+value lies outside -2048 to 2047 before it is clipped to 12 bits. Each lane
+flags this per subcarrier (``result_saturated``), the same flag that sets
+``STATUS.SATURATION``, and the reference model reports it per subcarrier.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 62
+   :widths: 28 10 62
 
    * - Register (RTL name)
      - Clock
      - Content
-   * - ``u_output.saturated_q``
-     - ``clk``
-     - one bit per lane, loaded with the beat into the output register, set
-       when either component of that lane's subcarrier was saturated
    * - ``u_output.running_saturated_q``
      - ``clk``
-     - 13 bits, the count of the symbol in progress: each transferred beat
-       adds its set bits, and the transfer of the last beat clears it
-   * - ``u_output.symbol_saturated_q``
+     - 13 bits, the count of the symbol in progress. Every beat that enters
+       the output register adds its flagged subcarriers. On the transfer of
+       a symbol's last beat it restarts from the beat that enters in the
+       same edge, or from zero.
+   * - ``u_output.symbol_saturated``
      - ``clk``
-     - 13 bits, loaded on the transfer of a symbol's last beat with that
-       symbol's total, in the same edge as the symbol count
+     - 13 bits, loaded from ``running_saturated_q`` on the transfer of a
+       symbol's last beat, in the edge that advances the symbol count
    * - ``u_status_cdc.snapshot_saturated_q``
      - ``clk``
-     - taken with ``snapshot_count_q`` on every status snapshot, no reset
+     - 13 bits, taken with ``snapshot_count_q`` on every status snapshot, no
+       reset
    * - ``u_status_cdc.status_saturated``
      - ``hclk``
-     - loaded with ``status_symbol_count`` when the fabric takes a snapshot
+     - 13 bits, loaded from ``snapshot_saturated_q`` in the edge that loads
+       ``status_symbol_count`` from ``snapshot_count_q``, cleared by
+       ``hresetn``
 
-A symbol has 6,336 subcarriers over both layers, so 13 bits hold any count.
+The last beat of a symbol has entered the output register before it
+transfers, so the running count holds every subcarrier of the symbol when the
+total is loaded. A symbol has 6,336 subcarriers over both layers, so 13 bits
+hold any count, at one lane or two. The four registers add 52 flops and
+their adders.
+
+The count registers sit on the output stage's gated clock, beside the symbol
+count. They take ``ready_q`` only through the last-beat transfer that already
+advances the symbol count, so the ready-to-enable path keeps its form, and
+it is checked at SS without an exception as before. The sweep and its
+ten-cycle bound are not touched.
+
 The count crosses to ``hclk`` inside the existing status snapshot, beside the
 symbol count, and is qualified by the same synchronized request. The
-fabric's ``SATURATED`` register is built from its copy of the count and the
-low 16 bits of its copy of the symbol count. Both come from one snapshot and
-are loaded in one edge, so a read never pairs the count of one symbol with
-the number of another, and ``SATURATED.SYMBOL`` always equals the low 16 bits
-that ``SYMBOL_COUNT`` reads at the same time.
+constraints bound every path between the two clocks by clock, so the new
+bus gets the same bound as ``snapshot_count_q``, and the qualified crossing
+names both by ``u_status_cdc.snapshot_*``. The fabric's ``SATURATED``
+register is built from its copy of the count and the low 16 bits of its copy
+of the symbol count. Both are loaded in one ``hclk`` edge from one snapshot,
+so a read of ``SATURATED`` never pairs the count of one symbol with the
+number of another.
 
 A core reset clears the running count, the symbol total and the symbol count
 together. A symbol cut by the reset is never completed, so its partial count
-is lost with it. The fabric keeps showing the last snapshot until the status
-crossing delivers the first snapshot after the reset, which reads zero in
-both fields. A fabric reset clears the fabric's copies, so ``SATURATED`` reads
-zero from the first cycle after ``hresetn`` rises until the next snapshot.
-The count adds 53 flops and their adders to the design, and changes no port,
-macro, clock or timing path of the sweep.
+is lost with it. A snapshot taken before the reset took effect can still
+reach the fabric during the reset. The core takes no snapshot for 63
+``clk`` cycles after the reset, so the fabric keeps the pre-reset pair until
+the first snapshot after it, which reads zero in both fields. A fabric reset
+clears the fabric's copies, and the fabric takes no snapshot for 15 ``hclk``
+cycles after it, so ``SATURATED`` reads zero in the first 16 cycles after
+``hresetn`` rises.
 
 Port budgets
 ------------
