@@ -327,3 +327,178 @@ reached. Slots fill at least 3,168 cycles apart and the taps are ready within
 The run ``slot_release`` found that a symbol's last output could take the
 taps of the next symbol in the same slot when the demapper held ready low for
 longer than a refill and a solve. The lane's third tap set fixes it.
+
+Release 1.2 saturation count
+----------------------------
+
+Release 1.1 stays frozen, so the ``SATURATED`` register of release 1.2 is
+verified on a copy of the project with the patches of ``eco/`` applied in
+file-name order (``patch --fuzz=0 -p1``). ``eco/1-rtl.patch`` holds the RTL,
+``eco/2-model.patch`` the model, its tests and the regenerated cases, and
+``eco/3-bench.patch`` the testbench and the run list of ``design.json``.
+
+The model gives the output and a saturation flag for every subcarrier
+(``sweep_subcarriers``). A subcarrier is flagged when its real or imaginary
+part, rounded, lies outside -2048 to 2047. The count of flagged subcarriers
+over both layers is ``Flags.saturated_count``, and ``model/gen_cases.py``
+writes it to ``saturated.hex`` in each case, one line per symbol. The
+testbench loads that file with the case and checks it against its own sweep
+of ``taps.hex``. The model tests cover the flag at the rails (1365 with a
+gain of 1.5 rounds to 2048 and counts, -1365 rounds to -2048 and does not,
+and a centre tap of 16388 keeps 2047 at 2047 but takes -2048 to -2049, which
+clips to the same output and counts), a flag raised by the neighbours alone,
+the count over both layers, a full count of 6,336 in the 13-bit field, and the
+counts of the committed cases.
+
+.. list-table:: Counts of the committed cases
+   :header-rows: 1
+
+   * - Case
+     - ``SATURATED.COUNT`` per symbol
+   * - ``saturation``
+     - 929, 311
+   * - ``stress``
+     - 0, 5,911 (first and last subcarrier of both layers flagged), 0
+   * - every other case
+     - 0
+
+The testbench takes ``SYMBOL`` to be ``SYMBOL_COUNT`` modulo 2\ :sup:`16`
+and ``COUNT`` to be the count of the latest symbol whose last beat
+transferred. Its timing rules are these:
+
+* a pair must be read no later than 15 ``hclk`` cycles after the ``clk``
+  edge on which the symbol's last beat transferred, and never before it;
+* after a core reset, reads show the pair from before the reset until 63
+  ``clk`` cycles after ``rst_n`` rose, and zero from 65 ``clk`` cycles plus
+  15 ``hclk`` cycles after it, with at most one change in between
+  (a pair completed just before the reset may still arrive);
+* after a fabric reset, reads show zero for the first 16 ``hclk`` cycles,
+  and the core's pair from 31 cycles on. The cycles count from the ``hclk``
+  edge on which a fabric releases ``hresetn``, and a read counts in its data
+  phase, so the 16th read of a back-to-back stream may already show the pair.
+
+Reads while ``hresetn`` is low are not checked, because the manual gives no
+value for them (the RTL answers with the value of ``ID``).
+
+.. list-table:: Release 1.2 checks of the testbench
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Run
+     - ``SATURATED`` checks
+     - Review items
+   * - ``workload``
+     - ``SATURATED`` and ``SYMBOL_COUNT`` after each of the eight symbols:
+       ``COUNT`` 0, ``SYMBOL`` 1 to 8 and equal to the low 16 bits of
+       ``SYMBOL_COUNT``
+     - E-1
+   * - ``saturation``
+     - the same after each symbol, with counts 929 and 311
+     - E-1, E-4
+   * - ``core_reset``
+     - the pair before, during and after the mid-traffic reset, then a reset
+       in mid-sweep and a reset one cycle after a symbol completed, each
+       read back to back (``SATURATED`` and ``SYMBOL_COUNT`` in turn) from
+       the reset to past the core's first status after it, and the pairs of
+       the next two symbols
+     - E-2
+   * - ``fabric_reset``
+     - 40 reads from the seventh cycle after the mid-traffic ``hresetn``, and
+       a second ``hresetn`` in the mid-sweep of a saturated symbol read back
+       to back from the first cycle, then the pair of the next symbol
+     - E-2, E-1
+   * - ``saturated_read``
+     - 16,608 back-to-back reads of ``SATURATED`` while seven symbols with
+       counts 929, 311, 0, 5,911, 0, 929 and 311 complete. Every read must
+       be a pair of a completed symbol, in order, and never a mix, and each
+       pair must be read within the bound above.
+     - E-3, E-1
+   * - ``registers``
+     - ``SATURATED`` resets to zero and ignores writes. Address 0x024
+       takes its place in the list of unmapped addresses.
+     - 
+
+Sign-off allows twelve runs, and release 1.2 needs thirteen. ``+test``
+therefore takes a comma-separated list, and ``late_ready`` and
+``slot_release`` are one run (``+test=late_ready,slot_release``). Each test
+in the list starts from its own resets with its own watchdog, and checks
+exactly what it checks alone.
+
+E-4 is also covered by the model tests above. E-5 and E-6 are timing and
+crossing items of sign-off on the ECO's database, and E-7 belongs to the
+ECO's run record, so the testbench has no check for them.
+
+In the runs, the first read of each pair in ``saturated_read`` came 2.7 to
+9.0 ``hclk`` cycles after its last beat, ``SATURATED`` first read zero 72 to
+73 ``clk`` cycles after ``rst_n`` rose, and the pair first showed 16.0
+``hclk`` cycles after the release of ``hresetn``.
+
+Each new check was seen to fail. Each fault below was planted in a copy of
+the patched project, which was run with ``--only design,bench``. No fault is
+kept in the project.
+
+.. list-table:: Faults in the saturation count
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Fault
+     - Failing runs
+     - First failure
+   * - total loaded from the running count before the last beat's add
+     - ``saturated_read``
+     - ``gave 00041716`` (5,910 for symbol 4 of the stress case, 5,911
+       expected)
+   * - fabric count loaded from the symbol count
+     - ``workload``, ``saturation``, ``core_reset``, ``fabric_reset``,
+       ``saturated_read``
+     - ``saturation symbol 0: SATURATED 00010001 (SYMBOL 1, COUNT 1),
+       expected SYMBOL 1, COUNT 929``
+   * - ``SYMBOL`` taken before the increment
+     - ``workload``, ``saturation``, ``core_reset``, ``fabric_reset``,
+       ``registers``, ``saturated_read``
+     - ``SATURATED 000003a1 (SYMBOL 0, COUNT 929), expected SYMBOL 1``
+   * - ``SYMBOL`` from a copy one ``hclk`` cycle late, so a read can mix
+       two symbols
+     - ``saturated_read``
+     - ``gave 000003a1, not a value the core can show then``
+   * - fabric count not cleared by ``hresetn``
+     - ``fabric_reset``
+     - ``fabric reset in mid-sweep: read 0 of 018 ... gave 000003a1``
+   * - running count not cleared by a core reset
+     - ``core_reset``
+     - ``SATURATED 000103e2 (SYMBOL 1, COUNT 994), expected SYMBOL 1, COUNT
+       929``
+
+The model tests were seen to fail in the same way. With the flag raised at
+2047 and -2048 as well, eight tests failed, and with the count of layer 0
+alone, the case regeneration and ``test_symbol_count`` failed.
+
+.. list-table:: Sign-off's function checks on the patched copy
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+   * - lines
+     - 98.1% (1,473 of 1,501)
+     - 98.2% (1,492 of 1,520)
+   * - branches
+     - 96.8% (541 of 559)
+     - 96.8% (548 of 566)
+   * - mutants, all modules
+     - 29 of 30
+     - 29 of 30
+   * - mutants, control logic
+     - 17 of 20
+     - 17 of 20
+
+The release 1.2 figures come from ``signoff run signoff/kromeriz_pnc.toml -j 6
+--only lock,design,bench,coverage,mutants --out build/signoff/eco_function``,
+run from the root of a copy with the three patches applied. The lock check
+found no lock to compare against beside that copy. Every line and branch of
+the new count logic is reached. The draw with the default seed puts no
+mutant in it, and the four survivors are those of release 1.1 listed above,
+so the planted faults are what test the count.
