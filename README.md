@@ -154,6 +154,7 @@ database and the floorplan check.
 | `make early` | early sign-off on the placed database |
 | `make signoff` | GDS, then the own checks (four-state reset, scan shift, floorplan, targets), the whole sign-off run and the ready-path check on sign-off's SS parasitics; every step runs, failures are listed at the end |
 | `make views`, `make views-check` | hand-off views of the final database, and their read-back |
+| `make eco-src` | copy of the working tree in `build/eco/src` with every `eco/*.patch` applied in name order, and its `build/eco/design.json` for `signoff/kromeriz_pnc_eco.toml`; fails when `eco/` holds no patch |
 
 `build/` is a scratch folder and is never committed.
 
