@@ -201,6 +201,17 @@ with it.
      - 65,711 + 245
      - not recorded
      - eco-5.rst
+   * - eco-6
+     - d3e24d3 (trial on route-11's pass-1 output)
+     - hold repair traced net by net, with and without ``eco_repair_hold``
+     - +22.2 with ``eco_repair_hold -setup_margin 60`` (estimated, SS)
+     - not timed
+     - +6.37 as the stage repairs, +15.0 with ``eco_repair_hold`` (estimated, FF)
+     - not routed
+     - not routed
+     - pass-1 output + 15 (stage) or + 24
+     - not recorded
+     - eco-6.rst
    * - route-9
      - 2be60d5 (flow ea0445d; stages to routing those of route-6)
      - ECO stage, round 2 of pass 1, stopped (DRT-1231)
