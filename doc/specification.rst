@@ -850,3 +850,44 @@ They run 2 to 6% above the figures of sign-off's clocks check, which gives a
 ``clk`` mean of 341.3 ps at SS against 349.2 ps here on route-3,
 343.5 ps against 351.1 ps on route-6, and 346.0 ps against 353.5 ps on
 route-11.
+
+Route-11 misses two of these targets, and both stay open. The skew within a
+clock-gate branch reaches 37.4 ps at FF and is over 10 ps on 10 of 14
+branches, and ``u_est.u_macro`` is clocked 2.0 ps earlier at SS than the
+macro target allows. The early macro costs nothing, for the reason above.
+The branch spread is paid for in hold buffers on the scan links, the paths
+that end at SI pins. Release 1.1's final database (route-11) holds 1,819 hold
+buffers, and 490 of them reach an SI pin, 441 of those SI pins only. They
+take 35.7 um2, 0.4% of the standard-cell area, and sit in front of 438 of the
+9,530 scan flops.
+
+.. list-table:: Hold buffers in route-11's databases
+   :header-rows: 1
+
+   * - Database
+     - Hold buffers
+     - On scan links
+     - Scan flops behind one
+   * - tree stage (``4_cts.odb``)
+     - 1,446
+     - 344
+     - 316
+   * - global route (``5_1_grt.odb``)
+     - 1,573
+     - 384
+     - 346
+   * - final, release 1.1 (``6_final.odb``)
+     - 1,819
+     - 490
+     - 438
+
+Not every one of these buffers is owed to the branch spread. Links between
+branches, and lightly loaded links along a branch with only 1 ps of room
+after the margin, can take a buffer with every branch on target, so the
+count bounds the cost from above. A buffer counts when the resizer named it
+``hold<n>``, and its sinks are followed through any further buffers to the
+pins they feed. The figures were given by this command on route-11's build
+folder, one database at a time::
+
+   PNC_ODB=build/flow/results/asap7/kromeriz_pnc/base/6_final.odb \
+       openroad -no_init -exit -threads 2 flow/scripts/scan_hold_buffers.tcl
