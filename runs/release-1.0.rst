@@ -1,8 +1,8 @@
 release-1.0: the release run on route-6
 =======================================
 
-Release 1.0 of Kromeriz-PNC is the final database of run route-6, judged
-at commit 3fa89ba.
+Release 1.0 of Kromeriz-PNC is the final database of run route-6 (flow
+commit 1b769c0, RTL 2be60d5), judged at commit 3fa89ba.
 
 How it was made
 ---------------
