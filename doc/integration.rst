@@ -169,8 +169,9 @@ running with its registers unchanged.
      - What it does alone
    * - ``rst_n``, active low
      - core (``clk``)
-     - asynchronous, bounded to one core period from the pin to the
-       synchronizer
+     - asynchronous, bounded to one core period from the pin to the first
+       synchronizer flop; in shift mode, through the test bypass to every
+       core flop that it clears, bounded to 8 ns like the other ports
      - Passes two ``clk`` flops, so ``clk`` must run for at least three
        cycles to enter and to leave reset. It holds ``fft0_ready``,
        ``fft1_ready``, ``est_ready`` and ``dm_valid`` low, empties both

@@ -515,12 +515,23 @@ for a neighbour's input pin at the macro edge.
      - shift
      - output 2.0 ns on ``clk``
    * - ``rst_n``
-     - both
+     - func
      - asynchronous, bounded by a maximum delay of one core period
+   * - ``rst_n``
+     - shift
+     - bounded by a maximum delay of 8 ns, the shift period less 2 ns
 
 The ready outputs get the demapper's output budget, because the FFT and the
 estimator register them in the same way. The scan budgets leave most of the
 10 ns shift period to the tester. ``test_mode`` is static in each mode.
+
+In func mode ``rst_n`` reaches only the first flop of the reset
+synchronizer. Its bound is therefore the one that any asynchronous input
+ending on a synchronizer gets, as do the crossings between ``clk`` and
+``hclk``, and its hold check is dropped. In shift mode the test bypass
+carries ``rst_n`` to every flop that the core reset clears and to the port
+gates. The tester drives it at the shift clock like every other port and
+holds it still while it shifts, so it is bounded like the other ports.
 
 With 889 ps, 27 ps of uncertainty and the input budgets above, the FFT inputs
 leave 502 ps to their first register, the estimate inputs 417 ps and

@@ -63,13 +63,13 @@ reason = "scan flops are swapped in and chains stitched after placement"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset enters through the two-flop reset synchronizer"
+reason = "in func mode rst_n reaches only the first flop of the two-flop reset synchronizer, so it is bounded as one asynchronous input"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n still while it shifts"
+reason = "test_mode bypasses the reset synchronizer, so rst_n reaches every core flop it clears; the tester drives it at the shift clock and holds it still while it shifts"
 
 [[crossing]]
 scheme = "synchroniser"
