@@ -585,7 +585,7 @@ cell count was an estimate made before synthesis, and the block does not
 reach it at either lane setting. At one lane the first synthesis already
 gave 64,653 cells, and the tree and the hold repair add cells after
 placement. The planned size at one lane is therefore the size that route-11
-placed and routed, which is release 1.1, and no bound above it is set.
+placed and routed, which is release 1.1, and no bound on placed cells is set.
 
 .. list-table::
    :header-rows: 1
@@ -605,6 +605,10 @@ before the tree is taken from its placed database. From placement to the
 final database the tree stage adds 3,545 cells (1,446 of them hold buffers),
 global routing 156 and the ECO stage 246 hold buffers. Place-3 placed the
 same RTL with the earlier placement density of 0.47.
+
+Sign-off's size check bounds the synthesized netlist instead. It holds the
+cells other than buffers and ties to 1.5 times the 100,000 cells planned in
+sign-off's locked limits, and route-11's sign-off counted 58,792.
 
 Floorplan
 ---------
