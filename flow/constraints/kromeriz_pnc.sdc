@@ -126,14 +126,16 @@ if {$SIGNOFF_MODE eq "flow"} {
 }
 
 # core reset
-# rst_n is asynchronous and enters through the two-flop synchronizer (or its
-# test bypass). The input delay only gives the timer a start point. The delay
-# is held to one core cycle so that every flop sees the release in the same
-# cycle, and the hold check is dropped.
-# In shift mode test_mode bypasses the synchronizer, and the tester drives
-# rst_n like every other port, at the shift clock, and holds it still while
-# it shifts. Its paths are then bounded to the shift period less the port
-# budget, as the other ports' are.
+# rst_n is asynchronous. The input delay only gives the timer a start point,
+# and the hold check is dropped.
+# With test_mode low (func mode and the flow's own) rst_n reaches only the
+# first flop of the reset synchronizer, so its delay is held to one core
+# cycle, the crossing bound of any asynchronous input.
+# In shift mode test_mode bypasses the synchronizer and rst_n reaches every
+# flop that the core reset clears. The tester drives it like every other
+# port, at the shift clock, and holds it still while it shifts, so its paths
+# are bounded to the shift period less the port budget, as the other ports'
+# are.
 set_input_delay {*}$core 0 [get_ports rst_n]
 if {$SIGNOFF_MODE eq "shift"} {
     set_max_delay -ignore_clock_latency 8000 -from [get_ports rst_n]
