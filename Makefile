@@ -41,6 +41,7 @@ include scripts/ready_path.mk
 
 # patched copy for an ECO, build/eco
 include eco/eco.mk
+include flow/change.mk
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early

@@ -1,0 +1,2 @@
+# outputs whose logic the change rewrites, besides the new registers
+hrdata[*]

@@ -1,0 +1,79 @@
+ECO_WORK     = $(FLOW_ROOT)/build/eco/flow
+ECO_RESULTS  = $(ECO_WORK)/results/asap7/kromeriz_pnc/base
+ECO_REPORTS  = $(ECO_WORK)/reports
+ECO_CONFIG  := signoff/kromeriz_pnc_eco.toml
+ECO_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_DFF*.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+# ORFS on the patched copy's RTL, in the ECO's own work folder
+ECO_ORFS = OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_SOURCE)/config.mk WORK_HOME=$(ECO_WORK) RTL_DIR=$(FLOW_ROOT)/$(ECO_SRC)/rtl \
+	NUM_CORES=$(FLOW_THREADS)
+
+# One pass of the release's ECO stage on the ECO's database: $(1) in, $(2)
+# out, $(3) the nets it routed again, $(4) its log name.
+ECO_CHANGE_PASS = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
+		PNC_ECO_IN=$(1) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef && \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_eco.tcl RUN_LOG_NAME_STEM=$(4) \
+		PNC_ECO_IN=$(1) PNC_ECO_OUT=$(2) PNC_ECO_NETS=$(3) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef
+
+.PHONY: eco-release eco-synth eco-change eco-layout eco-signoff
+
+# release 1.1's final database, built first where it is missing
+eco-release:
+	test -f $(FLOW_RESULTS)/6_final.odb || $(MAKE) final
+
+# the patched RTL through the release's synthesis, for the ECO's own netlist
+eco-synth: eco-src
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	$(ECO_ORFS) $(ECO_RESULTS)/clock_period.txt do-yosys-canonicalize do-yosys
+
+# the change's cones copied into release 1.1's final database
+eco-change: eco-synth eco-release
+	set -o pipefail; $(PYTHON) $(FLOW_SCRIPTS)/change_plan.py --old $(FLOW_RESULTS)/1_2_yosys.v \
+		--new $(ECO_RESULTS)/1_2_yosys.v --lef $(ECO_LEFS) --ends eco/ends.txt \
+		--plan $(ECO_RESULTS)/change_plan.tcl 2>&1 | tee $(ECO_REPORTS)/change_plan.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_apply.tcl RUN_LOG_NAME_STEM=5_0_change \
+		PNC_CHANGE_IN=$(FLOW_RESULTS)/6_final.odb PNC_CHANGE_PLAN=$(ECO_RESULTS)/change_plan.tcl \
+		PNC_CHANGE_SPACERS=$(ECO_RESULTS)/change_spacers.txt PNC_CHANGE_NETS=$(ECO_RESULTS)/change_nets.txt \
+		PNC_CHANGE_OUT=$(ECO_RESULTS)/5_0_change.odb
+
+# Repair and routing of the changed nets by two passes of the release's ECO
+# stage, every other net's wiring checked against release 1.1's, the start
+# database's fill put back, then fill, final and GDS as the release ran them.
+eco-layout: eco-change
+	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_0_change.odb,$(ECO_RESULTS)/5_2_eco_1.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.1,5_2_eco_1)
+	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_2_eco_1.odb,$(ECO_RESULTS)/5_2_eco_2.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.2,5_2_eco_2)
+	cat $(ECO_RESULTS)/change_nets.txt $(ECO_RESULTS)/5_2_eco_nets.txt.1 $(ECO_RESULTS)/5_2_eco_nets.txt.2 \
+		> $(ECO_RESULTS)/5_2_eco_nets.txt
+	$(call ECO_WIRES,$(FLOW_RESULTS)/6_final.odb,$(ECO_REPORTS)/eco_before.wires)
+	$(call ECO_WIRES,$(ECO_RESULTS)/5_2_eco_2.odb,$(ECO_REPORTS)/eco_after.wires)
+	tclsh $(FLOW_SCRIPTS)/eco_wire_check.tcl $(ECO_REPORTS)/eco_before.wires $(ECO_REPORTS)/eco_after.wires \
+		$(ECO_RESULTS)/5_2_eco_nets.txt > $(ECO_REPORTS)/eco_wire_check.txt; \
+		status=$$?; cat $(ECO_REPORTS)/eco_wire_check.txt; exit $$status
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_fill.tcl RUN_LOG_NAME_STEM=5_2_change_fill \
+		PNC_CHANGE_IN=$(ECO_RESULTS)/5_2_eco_2.odb PNC_CHANGE_SPACERS=$(ECO_RESULTS)/change_spacers.txt \
+		PNC_CHANGE_OUT=$(ECO_RESULTS)/5_2_route.odb
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# the project's own checks on the ECO's database, then its sign-off run and
+# the ready path on that run's SS parasitics
+# The layout is built where it is missing; eco-layout builds it again.
+eco-signoff:
+	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) eco-layout
+	@failed=""; \
+	XPROP_WORK=build/eco/xprop bash tests/xprop/run.sh $(ECO_SRC)/rtl || failed="$$failed xprop"; \
+	$(PYTHON) $(SCAN_SCRIPT) --odb $(ECO_RESULTS)/6_final.odb --work build/eco/scan --threads $(SCAN_THREADS) \
+		|| failed="$$failed scan-shift"; \
+	$(PYTHON) scripts/check_floorplan.py --odb $(ECO_RESULTS)/6_final.odb \
+		--floorplan $(FLOW_RESULTS)/2_floorplan.odb || failed="$$failed floorplan"; \
+	$(MAKE) check-targets TARGETS_ODB=$(ECO_RESULTS)/6_final.odb TARGETS_REPORT=build/eco/targets.txt \
+		|| failed="$$failed targets"; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/kromeriz_pnc-eco || failed="$$failed signoff"; \
+	$(MAKE) ready-path READY_ODB=$(ECO_RESULTS)/6_final.odb READY_WORK=build/eco/ready_path \
+		READY_SPEF=build/signoff/kromeriz_pnc-eco/parasitics/SS.spef || failed="$$failed ready-path"; \
+	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "make eco-signoff: every step passed"
