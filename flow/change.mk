@@ -2,6 +2,7 @@ ECO_WORK     = $(FLOW_ROOT)/build/eco/flow
 ECO_RESULTS  = $(ECO_WORK)/results/asap7/kromeriz_pnc/base
 ECO_REPORTS  = $(ECO_WORK)/reports
 ECO_CONFIG  := signoff/kromeriz_pnc_eco.toml
+ECO_EXCEPT  := signoff/kromeriz_pnc_eco.removed.toml
 ECO_LEFS     = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_DFF*.lef \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_2048x39.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
@@ -18,7 +19,7 @@ ECO_CHANGE_PASS = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_eco.tcl RUN_LOG_NAME_STEM=$(4) \
 		PNC_ECO_IN=$(1) PNC_ECO_OUT=$(2) PNC_ECO_NETS=$(3) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef
 
-.PHONY: eco-release eco-synth eco-change eco-layout eco-signoff
+.PHONY: eco-release eco-synth eco-change eco-layout eco-except eco-signoff
 
 # release 1.1's final database, built first where it is missing
 eco-release:
@@ -38,7 +39,7 @@ eco-change: eco-synth eco-release
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_apply.tcl RUN_LOG_NAME_STEM=5_0_change \
 		PNC_CHANGE_IN=$(FLOW_RESULTS)/6_final.odb PNC_CHANGE_PLAN=$(ECO_RESULTS)/change_plan.tcl \
 		PNC_CHANGE_SPACERS=$(ECO_RESULTS)/change_spacers.txt PNC_CHANGE_NETS=$(ECO_RESULTS)/change_nets.txt \
-		PNC_CHANGE_OUT=$(ECO_RESULTS)/5_0_change.odb
+		PNC_CHANGE_REMOVED=$(ECO_RESULTS)/change_removed.txt PNC_CHANGE_OUT=$(ECO_RESULTS)/5_0_change.odb
 
 # Repair and routing of the changed nets by two passes of the release's ECO
 # stage, every other net's wiring checked against release 1.1's, the start
@@ -59,12 +60,19 @@ eco-layout: eco-change
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# The start cells that the ECO removed are sign-off's exceptions to the
+# frozen placement; the file is committed and compared after each run.
+eco-except:
+	$(PYTHON) $(FLOW_SCRIPTS)/change_except.py $(ECO_RESULTS)/change_removed.txt $(ECO_EXCEPT)
+
 # the project's own checks on the ECO's database, then its sign-off run and
 # the ready path on that run's SS parasitics
 # The layout is built where it is missing; eco-layout builds it again.
 eco-signoff:
 	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) eco-layout
 	@failed=""; \
+	$(PYTHON) $(FLOW_SCRIPTS)/change_except.py $(ECO_RESULTS)/change_removed.txt build/eco/removed.toml \
+		&& diff $(ECO_EXCEPT) build/eco/removed.toml || failed="$$failed except"; \
 	XPROP_WORK=build/eco/xprop bash tests/xprop/run.sh $(ECO_SRC)/rtl || failed="$$failed xprop"; \
 	$(PYTHON) $(SCAN_SCRIPT) --odb $(ECO_RESULTS)/6_final.odb --work build/eco/scan --threads $(SCAN_THREADS) \
 		|| failed="$$failed scan-shift"; \

@@ -1,4 +1,4 @@
-include = "signoff/kromeriz_pnc.common.toml"
+include = ["signoff/kromeriz_pnc.common.toml", "signoff/kromeriz_pnc_eco.removed.toml"]
 name = "kromeriz_pnc-eco"
 design = "build/eco/design.json"
 

@@ -219,9 +219,9 @@ while {[llength $orphans]} {
     }
 }
 puts "change: [llength $added] cells added, [llength $removed] removed"
-foreach name $removed {
-    puts "change: removed $name"
-}
+set listing [open $::env(PNC_CHANGE_REMOVED) w]
+puts $listing [join [lsort $removed] \n]
+close $listing
 
 # first places from the cells each new cell connects to, then legal places
 # with every other cell locked
