@@ -19,7 +19,7 @@ ECO_CHANGE_PASS = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_eco.tcl RUN_LOG_NAME_STEM=$(4) \
 		PNC_ECO_IN=$(1) PNC_ECO_OUT=$(2) PNC_ECO_NETS=$(3) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef
 
-.PHONY: eco-release eco-synth eco-change eco-layout eco-except eco-signoff
+.PHONY: eco-release eco-synth eco-change eco-layout eco-except eco-signoff eco-views
 
 # release 1.1's final database, built first where it is missing
 eco-release:
@@ -85,3 +85,12 @@ eco-signoff:
 		READY_SPEF=build/signoff/kromeriz_pnc-eco/parasitics/SS.spef || failed="$$failed ready-path"; \
 	if [ -n "$$failed" ]; then echo "make eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "make eco-signoff: every step passed"
+
+# hand-off views of the ECO's database and their read-back, as for the release
+ECO_VIEWS = VIEWS_ODB=$(ECO_RESULTS)/6_final.odb VIEWS_GDS=$(ECO_RESULTS)/6_final.gds \
+	VIEWS_DIR=$(FLOW_ROOT)/build/eco/views VIEWS_WORK=$(FLOW_ROOT)/build/eco/views_work
+
+eco-views:
+	$(MAKE) -o final views $(ECO_VIEWS)
+	$(MAKE) views-check $(ECO_VIEWS)
+
