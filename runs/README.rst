@@ -212,6 +212,17 @@ with it.
      - pass-1 output + 15 (stage) or + 24
      - not recorded
      - eco-6.rst
+   * - change-1, change-2
+     - 40fa5b2, functional ECO of release 1.2 (``make eco-signoff``)
+     - stopped before the ECO's layout was written (machine shut down; session stop)
+     - +23.3 (estimated, flow mode SS, pass 1 before repair, change-1)
+     - not timed
+     - -8.4 (estimated, FF, pass 1 before repair, change-1)
+     - not routed to the end
+     - not routed to the end
+     - not written
+     - not recorded
+     - change-1.rst
    * - route-9
      - 2be60d5 (flow ea0445d; stages to routing those of route-6)
      - ECO stage, round 2 of pass 1, stopped (DRT-1231)
