@@ -53,6 +53,14 @@ function, timing in the func and shift modes at SS, TT and FF, clocks,
 electrical limits, crossings, constraints, size, placement, macros, grid,
 routing, DRC, LVS, IR drop, power and the goals.
 
+Release 1.2 (the `SATURATED` register at offset 0x018, made as a functional
+ECO on release 1.1's final database, with its own sign-off configuration
+`signoff/kromeriz_pnc_eco.toml`) is planned, patched and benched but not
+signed off: its patched copy passes sign-off's lock, design, bench and
+mutant checks in CI, and the ECO stage ran on a trial, but no run has yet
+written its layout (runs change-1 and change-2). Every figure in the table
+above is release 1.1's.
+
 Open, none of them a sign-off bar (each in full in the release 1.1 record
 in `runs/`):
 
@@ -102,6 +110,8 @@ database and the floorplan check.
 | `make signoff` | GDS, then the own checks (four-state reset, scan shift, floorplan, targets), the whole sign-off run and the ready-path check on sign-off's SS parasitics; every step runs, failures are listed at the end |
 | `make eco-src` | copy of the project in `build/eco/src` with every `eco/*.patch` applied, and its `build/eco/design.json` |
 | `make views`, `make views-check` | hand-off views of the final database in `build/views` (GDS, abstract LEF, netlist, pin order, timing models and SPEF at SS and FF, SDC of both modes), and their read-back, which holds every port's slack within 1 ps of the database's |
+| `make eco-signoff` | release 1.2: builds release 1.1's database where missing, synthesizes the patched copy, copies the changed cones into release 1.1's final database (`eco-change`), repairs and routes the changed nets with every other net held (`eco-layout`), then the own checks and `signoff run signoff/kromeriz_pnc_eco.toml` |
+| `make eco-views` | hand-off views of the ECO's database and their read-back |
 
 `build/` is a scratch folder and is never committed, and neither are the
 views.
