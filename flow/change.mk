@@ -66,10 +66,18 @@ eco-layout: eco-change
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
-# The start cells that the ECO removed are sign-off's exceptions to the
-# frozen placement; the file is committed and compared after each run.
+# The start cells that the ECO removed, and those that its repair resized and
+# moved, are sign-off's exceptions to the frozen placement; the file is
+# committed and compared after each run.
+ECO_CELLS = PNC_CELLS_ODB=$(1) PNC_CELLS_OUT=$(2) \
+	openroad -no_init -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/change_cells.tcl
+ECO_EXCEPT_FROM = $(call ECO_CELLS,$(FLOW_RESULTS)/6_final.odb,$(ECO_REPORTS)/start.cells) && \
+	$(call ECO_CELLS,$(ECO_RESULTS)/6_final.odb,$(ECO_REPORTS)/eco.cells) && \
+	$(PYTHON) $(FLOW_SCRIPTS)/change_except.py $(ECO_RESULTS)/change_removed.txt $(1) \
+		$(ECO_REPORTS)/start.cells $(ECO_REPORTS)/eco.cells
+
 eco-except:
-	$(PYTHON) $(FLOW_SCRIPTS)/change_except.py $(ECO_RESULTS)/change_removed.txt $(ECO_EXCEPT)
+	$(call ECO_EXCEPT_FROM,$(ECO_EXCEPT))
 
 # the project's own checks on the ECO's database, then its sign-off run and
 # the ready path on that run's SS parasitics
@@ -77,7 +85,7 @@ eco-except:
 eco-signoff:
 	test -f $(ECO_RESULTS)/6_final.odb || $(MAKE) eco-layout
 	@failed=""; \
-	$(PYTHON) $(FLOW_SCRIPTS)/change_except.py $(ECO_RESULTS)/change_removed.txt build/eco/removed.toml \
+	$(call ECO_EXCEPT_FROM,build/eco/removed.toml) \
 		&& diff $(ECO_EXCEPT) build/eco/removed.toml || failed="$$failed except"; \
 	XPROP_WORK=build/eco/xprop bash tests/xprop/run.sh $(ECO_SRC)/rtl || failed="$$failed xprop"; \
 	$(PYTHON) $(SCAN_SCRIPT) --odb $(ECO_RESULTS)/6_final.odb --work build/eco/scan --threads $(SCAN_THREADS) \

@@ -8,8 +8,29 @@ source $::env(PNC_FLOW_DIR)/scripts/eco_hold.tcl
 # without it, setup at SS fell to -51.1 ps on estimates).
 set ::change_setup_margin 60
 
+# The stage's extraction and sign-off's differ by a few per cent on long
+# nets (change-3: a pin at 320 ps in the stage's view was 330.4 ps at
+# sign-off), so slew and capacitance are repaired with a 10% margin.
+rename repair_design stage_repair_design
+proc repair_design {args} {
+    return [stage_repair_design -slew_margin 10 -cap_margin 10 {*}$args]
+}
+
+# Setup is repaired to 10 ps, not 0, since the repaired cells' nets are
+# routed again after it (change-3: -4.5 ps at SS after a repair to 0 on
+# estimates); and no start buffer is taken out, as the frozen placement
+# allows no removed start cell beyond the replaced cones.
+set ::change_setup_repair_margin 10
+
 rename repair_timing stage_repair_timing
 proc repair_timing {args} {
+    if {![info exists ::change_in_repair] && "-setup" in $args && "-hold" ni $args} {
+        set index [lsearch -exact $args -setup_margin]
+        if {$index >= 0} {
+            set args [lreplace $args $index $index+1]
+        }
+        return [stage_repair_timing {*}$args -setup_margin $::change_setup_repair_margin -skip_buffer_removal]
+    }
     if {[info exists ::change_in_repair] || "-hold" ni $args} {
         return [stage_repair_timing {*}$args]
     }
