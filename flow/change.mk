@@ -13,11 +13,13 @@ ECO_ORFS = OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) -j1 --no-print-directory -C $
 	NUM_CORES=$(FLOW_THREADS)
 
 # One pass of the release's ECO stage on the ECO's database: $(1) in, $(2)
-# out, $(3) the nets it routed again, $(4) its log name.
+# out, $(3) the nets it routed again, $(4) its log name, $(5) the net lists
+# of the earlier passes, whose markers it routes again (change_eco.tcl).
 ECO_CHANGE_PASS = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
 		PNC_ECO_IN=$(1) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_eco.tcl RUN_LOG_NAME_STEM=$(4) \
-		PNC_ECO_IN=$(1) PNC_ECO_OUT=$(2) PNC_ECO_NETS=$(3) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef
+		PNC_ECO_IN=$(1) PNC_ECO_OUT=$(2) PNC_ECO_NETS=$(3) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef \
+		PNC_ECO_OWN="$(5)"
 
 .PHONY: eco-release eco-synth eco-change eco-layout eco-except eco-signoff eco-views
 
@@ -51,7 +53,8 @@ eco-change: eco-synth eco-release
 eco-layout: eco-change
 	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_0_change.odb,$(ECO_RESULTS)/5_2_eco_1.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.1,5_2_eco_1)
 	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_2_eco_1.odb,$(ECO_RESULTS)/5_2_eco_2.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.2,5_2_eco_2)
-	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_2_eco_2.odb,$(ECO_RESULTS)/5_2_eco_3.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.3,5_2_eco_3)
+	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_2_eco_2.odb,$(ECO_RESULTS)/5_2_eco_3.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.3,5_2_eco_3,\
+		$(ECO_RESULTS)/change_nets.txt $(ECO_RESULTS)/5_2_eco_nets.txt.1 $(ECO_RESULTS)/5_2_eco_nets.txt.2)
 	cat $(ECO_RESULTS)/change_nets.txt $(ECO_RESULTS)/5_2_eco_nets.txt.1 $(ECO_RESULTS)/5_2_eco_nets.txt.2 \
 		$(ECO_RESULTS)/5_2_eco_nets.txt.3 \
 		> $(ECO_RESULTS)/5_2_eco_nets.txt
