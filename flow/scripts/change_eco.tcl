@@ -8,23 +8,33 @@ source $::env(PNC_FLOW_DIR)/scripts/eco_hold.tcl
 # without it, setup at SS fell to -51.1 ps on estimates).
 set ::change_setup_margin 60
 
+# The last pass is the one given the earlier passes' net lists
+# (PNC_ECO_OWN). The earlier passes repair on estimates for wires not yet
+# drawn, and a later pass sees them routed; the last pass's repair is the
+# one that sign-off judges, so it aims past the bars.
+set ::change_last_pass [expr {[info exists ::env(PNC_ECO_OWN)] && [string trim $::env(PNC_ECO_OWN)] ne ""}]
+
 # The stage's extraction and sign-off's differ by a few per cent on long
 # nets (change-3: a pin at 320 ps in the stage's view was 330.4 ps at
-# sign-off), so slew and capacitance are repaired with a 10% margin.
+# sign-off), so the last pass repairs slew and capacitance with a 10%
+# margin.
 rename repair_design stage_repair_design
 proc repair_design {args} {
-    return [stage_repair_design -slew_margin 10 -cap_margin 10 {*}$args]
+    if {$::change_last_pass} {
+        return [stage_repair_design -slew_margin 10 -cap_margin 10 {*}$args]
+    }
+    return [stage_repair_design {*}$args]
 }
 
-# Setup is repaired to 10 ps, not 0, since the repaired cells' nets are
-# routed again after it (change-3: -4.5 ps at SS after a repair to 0 on
-# estimates); and no start buffer is taken out, as the frozen placement
-# allows no removed start cell beyond the replaced cones.
+# The last pass repairs setup to 10 ps, not 0, since the repaired cells'
+# nets are routed again after it (change-3: -4.5 ps at SS after the second
+# pass), and takes out no start buffer, as the frozen placement allows no
+# removed start cell beyond the replaced cones.
 set ::change_setup_repair_margin 10
 
 rename repair_timing stage_repair_timing
 proc repair_timing {args} {
-    if {![info exists ::change_in_repair] && "-setup" in $args && "-hold" ni $args} {
+    if {$::change_last_pass && ![info exists ::change_in_repair] && "-setup" in $args && "-hold" ni $args} {
         set index [lsearch -exact $args -setup_margin]
         if {$index >= 0} {
             set args [lreplace $args $index $index+1]
@@ -58,7 +68,7 @@ proc repair_timing {args} {
 set ::change_free {}
 rename global_route stage_global_route
 proc global_route {args} {
-    if {[info exists ::env(PNC_ECO_OWN)] && [string trim $::env(PNC_ECO_OWN)] ne ""} {
+    if {$::change_last_pass} {
         if {"-start_incremental" in $args && ![info exists ::change_checked]} {
             set ::change_checked 1
             set own {}
