@@ -15,11 +15,13 @@ ECO_ORFS = OMP_NUM_THREADS=$(FLOW_THREADS) $(MAKE) -j1 --no-print-directory -C $
 # One pass of the release's ECO stage on the ECO's database: $(1) in, $(2)
 # out, $(3) the nets it routed again, $(4) its log name, $(5) the net lists
 # of the earlier passes, whose markers it routes again (change_eco.tcl).
-ECO_CHANGE_PASS = $(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
+ECO_CHANGE_PASS = $(if $(5),$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_markers.tcl RUN_LOG_NAME_STEM=$(4)_markers \
+		PNC_ECO_IN=$(1) PNC_ECO_OWN="$(5)" PNC_ECO_FREE=$(ECO_RESULTS)/$(4)_free.txt &&) \
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_extract.tcl RUN_LOG_NAME_STEM=$(4)_extract \
 		PNC_ECO_IN=$(1) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef && \
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_eco.tcl RUN_LOG_NAME_STEM=$(4) \
 		PNC_ECO_IN=$(1) PNC_ECO_OUT=$(2) PNC_ECO_NETS=$(3) PNC_ECO_SPEF=$(ECO_RESULTS)/5_2_eco.spef \
-		PNC_ECO_OWN="$(5)"
+		PNC_ECO_OWN="$(5)" PNC_ECO_FREE=$(ECO_RESULTS)/$(4)_free.txt
 
 .PHONY: eco-release eco-synth eco-change eco-layout eco-except eco-signoff eco-views
 

@@ -60,45 +60,29 @@ proc repair_timing {args} {
 # A marker of the router's checker between nets that an earlier pass routed
 # stays unless a later pass routes one of them again (change-3: an M3 corner
 # spacing between _001635_ and _045326_, both routed in the first pass, went
-# on to sign-off). Where PNC_ECO_OWN names the earlier passes' net lists,
-# the checker runs on the pass's input database when the stage opens its
-# incremental global route, and every net named by a marker beside one of
-# those nets loses its wiring when the stage closes it, so that the stage
-# routes it with its own nets.
-set ::change_free {}
+# on to sign-off). For the last pass, change_markers.tcl names the nets of
+# such markers in PNC_ECO_FREE, and each loses its wiring when the stage
+# closes its incremental global route, so that the stage routes it with its
+# own nets.
 rename global_route stage_global_route
 proc global_route {args} {
-    if {$::change_last_pass} {
-        if {"-start_incremental" in $args && ![info exists ::change_checked]} {
-            set ::change_checked 1
-            set own {}
-            foreach file $::env(PNC_ECO_OWN) {
-                set input [open $file]
-                foreach name [split [read $input] \n] {
-                    if {$name ne ""} {
-                        lappend own $name
-                    }
-                }
-                close $input
+    if {$::change_last_pass && "-end_incremental" in $args && ![info exists ::change_freed]} {
+        set ::change_freed 0
+        set block [ord::get_db_block]
+        set input [open $::env(PNC_ECO_FREE)]
+        foreach name [split [read $input] \n] {
+            if {$name eq ""} continue
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "change_eco: $name of $::env(PNC_ECO_FREE) is not a net of the database"
             }
-            foreach marker [check_routing 0 $own] {
-                foreach name [lindex $marker 1] {
-                    if {$name ni $::change_free} {
-                        lappend ::change_free $name
-                    }
-                }
-            }
-            puts "change: [llength $::change_free] nets named by markers beside nets of the earlier passes"
-        } elseif {"-end_incremental" in $args && ![info exists ::change_freed]} {
-            set ::change_freed 1
-            set block [ord::get_db_block]
-            foreach name $::change_free {
-                set net [$block findNet $name]
-                if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-                mark_for_global_route $net
-                odb::dbWire_destroy [$net getWire]
-            }
+            if {[$net getWire] eq "NULL"} continue
+            mark_for_global_route $net
+            odb::dbWire_destroy [$net getWire]
+            incr ::change_freed
         }
+        close $input
+        puts "change: $::change_freed nets named by the checker's markers lose their wiring"
     }
     return [stage_global_route {*}$args]
 }
