@@ -1,5 +1,6 @@
 # written by flow/scripts/change_except.py (make eco-except) from the cells
-# that the ECO removed from release 1.1's final database
+# that the ECO removed from release 1.1's final database, and those that its
+# repair resized and moved
 [frozen]
 except = [
     "_085388_",
@@ -376,5 +377,10 @@ except = [
     "place5719",
     "place5720",
     "place6496",
+    # resized by the ECO's slew or setup repair and moved by its legalizer
+    "_085753_",
+    "_085790_",
+    "_086111_",
+    "_086186_",
 ]
-reason = "cells of the old cones of the changed ends, which the new cones replace and which drive nothing after the change"
+reason = "cells of the old cones of the changed ends, which the new cones replace and which drive nothing after the change; and start cells that the ECO's repair resized, so that its legalizer moved them"
