@@ -45,28 +45,35 @@ eco-change: eco-synth eco-release
 		PNC_CHANGE_SPACERS=$(ECO_RESULTS)/change_spacers.txt PNC_CHANGE_NETS=$(ECO_RESULTS)/change_nets.txt \
 		PNC_CHANGE_REMOVED=$(ECO_RESULTS)/change_removed.txt PNC_CHANGE_OUT=$(ECO_RESULTS)/5_0_change.odb
 
-# Repair and routing of the changed nets by three passes of the release's
-# ECO stage, every other net's wiring checked against release 1.1's, the
-# start database's fill put back, then fill, final and GDS as the release ran
-# them. Each pass repairs on the wiring of the pass before: the first sees
-# the new nets without wiring, so their load shows only in the second, whose
-# slew buffers in turn are timed on wiring only in the third. A pass that
-# finds no miss and no short hold passes its database on unchanged.
+# Repair and routing of the changed nets by four passes of the release's ECO
+# stage, every other net's wiring checked against release 1.1's, the start
+# database's fill put back, then fill, final and GDS as the release ran them.
+# Each pass repairs on the wiring of the pass before: the first sees the new
+# nets without wiring, so their load shows only in the second, whose slew
+# buffers in turn are timed on wiring only in the third. The third and fourth
+# are closing passes (change_eco.tcl): they repair past the bars by a margin
+# and route again the nets of checker markers beside the earlier passes'
+# nets; the fourth is there for what the third's own routing moved (change-4:
+# four pins at up to 331.1 ps of slew after it). A pass that finds no miss
+# and no short hold passes its database on unchanged.
 eco-layout: eco-change
 	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_0_change.odb,$(ECO_RESULTS)/5_2_eco_1.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.1,5_2_eco_1)
 	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_2_eco_1.odb,$(ECO_RESULTS)/5_2_eco_2.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.2,5_2_eco_2)
 	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_2_eco_2.odb,$(ECO_RESULTS)/5_2_eco_3.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.3,5_2_eco_3,\
 		$(ECO_RESULTS)/change_nets.txt $(ECO_RESULTS)/5_2_eco_nets.txt.1 $(ECO_RESULTS)/5_2_eco_nets.txt.2)
+	$(call ECO_CHANGE_PASS,$(ECO_RESULTS)/5_2_eco_3.odb,$(ECO_RESULTS)/5_2_eco_4.odb,$(ECO_RESULTS)/5_2_eco_nets.txt.4,5_2_eco_4,\
+		$(ECO_RESULTS)/change_nets.txt $(ECO_RESULTS)/5_2_eco_nets.txt.1 $(ECO_RESULTS)/5_2_eco_nets.txt.2 \
+		$(ECO_RESULTS)/5_2_eco_nets.txt.3)
 	cat $(ECO_RESULTS)/change_nets.txt $(ECO_RESULTS)/5_2_eco_nets.txt.1 $(ECO_RESULTS)/5_2_eco_nets.txt.2 \
-		$(ECO_RESULTS)/5_2_eco_nets.txt.3 \
+		$(ECO_RESULTS)/5_2_eco_nets.txt.3 $(ECO_RESULTS)/5_2_eco_nets.txt.4 \
 		> $(ECO_RESULTS)/5_2_eco_nets.txt
 	$(call ECO_WIRES,$(FLOW_RESULTS)/6_final.odb,$(ECO_REPORTS)/eco_before.wires)
-	$(call ECO_WIRES,$(ECO_RESULTS)/5_2_eco_3.odb,$(ECO_REPORTS)/eco_after.wires)
+	$(call ECO_WIRES,$(ECO_RESULTS)/5_2_eco_4.odb,$(ECO_REPORTS)/eco_after.wires)
 	tclsh $(FLOW_SCRIPTS)/eco_wire_check.tcl $(ECO_REPORTS)/eco_before.wires $(ECO_REPORTS)/eco_after.wires \
 		$(ECO_RESULTS)/5_2_eco_nets.txt > $(ECO_REPORTS)/eco_wire_check.txt; \
 		status=$$?; cat $(ECO_REPORTS)/eco_wire_check.txt; exit $$status
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/change_fill.tcl RUN_LOG_NAME_STEM=5_2_change_fill \
-		PNC_CHANGE_IN=$(ECO_RESULTS)/5_2_eco_3.odb PNC_CHANGE_SPACERS=$(ECO_RESULTS)/change_spacers.txt \
+		PNC_CHANGE_IN=$(ECO_RESULTS)/5_2_eco_4.odb PNC_CHANGE_SPACERS=$(ECO_RESULTS)/change_spacers.txt \
 		PNC_CHANGE_OUT=$(ECO_RESULTS)/5_2_route.odb
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
 	$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

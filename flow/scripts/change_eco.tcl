@@ -8,25 +8,25 @@ source $::env(PNC_FLOW_DIR)/scripts/eco_hold.tcl
 # without it, setup at SS fell to -51.1 ps on estimates).
 set ::change_setup_margin 60
 
-# The last pass is the one given the earlier passes' net lists
-# (PNC_ECO_OWN). The earlier passes repair on estimates for wires not yet
-# drawn, and a later pass sees them routed; the last pass's repair is the
-# one that sign-off judges, so it aims past the bars.
-set ::change_last_pass [expr {[info exists ::env(PNC_ECO_OWN)] && [string trim $::env(PNC_ECO_OWN)] ne ""}]
+# A closing pass is one given the earlier passes' net lists (PNC_ECO_OWN).
+# The first two passes repair on estimates for wires not yet drawn, and a
+# later pass sees them routed; the closing passes' repair is what sign-off
+# judges, so they aim past the bars.
+set ::change_closing_pass [expr {[info exists ::env(PNC_ECO_OWN)] && [string trim $::env(PNC_ECO_OWN)] ne ""}]
 
 # The stage's extraction and sign-off's differ by a few per cent on long
 # nets (change-3: a pin at 320 ps in the stage's view was 330.4 ps at
-# sign-off), so the last pass repairs slew and capacitance with a 10%
+# sign-off), so a closing pass repairs slew and capacitance with a 10%
 # margin.
 rename repair_design stage_repair_design
 proc repair_design {args} {
-    if {$::change_last_pass} {
+    if {$::change_closing_pass} {
         return [stage_repair_design -slew_margin 10 -cap_margin 10 {*}$args]
     }
     return [stage_repair_design {*}$args]
 }
 
-# The last pass repairs setup to 10 ps, not 0, since the repaired cells'
+# A closing pass repairs setup to 10 ps, not 0, since the repaired cells'
 # nets are routed again after it (change-3: -4.5 ps at SS after the second
 # pass), and takes out no start buffer, as the frozen placement allows no
 # removed start cell beyond the replaced cones.
@@ -34,7 +34,7 @@ set ::change_setup_repair_margin 10
 
 rename repair_timing stage_repair_timing
 proc repair_timing {args} {
-    if {$::change_last_pass && ![info exists ::change_in_repair] && "-setup" in $args && "-hold" ni $args} {
+    if {$::change_closing_pass && ![info exists ::change_in_repair] && "-setup" in $args && "-hold" ni $args} {
         set index [lsearch -exact $args -setup_margin]
         if {$index >= 0} {
             set args [lreplace $args $index $index+1]
@@ -60,13 +60,13 @@ proc repair_timing {args} {
 # A marker of the router's checker between nets that an earlier pass routed
 # stays unless a later pass routes one of them again (change-3: an M3 corner
 # spacing between _001635_ and _045326_, both routed in the first pass, went
-# on to sign-off). For the last pass, change_markers.tcl names the nets of
+# on to sign-off). For a closing pass, change_markers.tcl names the nets of
 # such markers in PNC_ECO_FREE, and each loses its wiring when the stage
 # closes its incremental global route, so that the stage routes it with its
 # own nets.
 rename global_route stage_global_route
 proc global_route {args} {
-    if {$::change_last_pass && "-end_incremental" in $args && ![info exists ::change_freed]} {
+    if {$::change_closing_pass && "-end_incremental" in $args && ![info exists ::change_freed]} {
         set ::change_freed 0
         set block [ord::get_db_block]
         set input [open $::env(PNC_ECO_FREE)]

@@ -1,4 +1,4 @@
-# The last pass's first session: the router's checker on the pass's input
+# A closing pass's first session: the router's checker on the pass's input
 # database, and the nets named by its markers beside a net of the earlier
 # passes (PNC_ECO_OWN, their net lists) written to PNC_ECO_FREE, one name a
 # line. It runs in a session of its own, since the checker leaves the
