@@ -223,6 +223,28 @@ with it.
      - not written
      - not recorded
      - change-1.rst
+   * - change-3
+     - 40b5e5c, functional ECO of release 1.2 (``make eco-signoff`` from an empty build folder, two passes)
+     - GDS, whole sign-off run: SIGNOFF FAIL (frozen, routing, drc, slack, electrical)
+     - -4.5 (sign-off)
+     - -0.004
+     - +14.9 (sign-off, FF); +14.9 in shift mode
+     - 0
+     - 0 router; 1 corner spacing (sign-off's routing check and deck)
+     - 66,439
+     - 9,346
+     - change-3.rst
+   * - change-4
+     - a634593, third (closing) pass on change-3's second-pass database, then final, GDS and ``make eco-signoff`` at 5f26408
+     - GDS, whole sign-off run: SIGNOFF FAIL (electrical: slew on 4 pins, up to 331.1 ps; routing and drc: 1 corner spacing)
+     - +20.9 (stage's extraction, after the third pass); 36 of 36 slack items pass at sign-off
+     - 0.0
+     - +15.0 (stage's extraction, FF, both modes)
+     - 0
+     - 0 router; 1 corner spacing (sign-off's routing check)
+     - see change-4.rst
+     - see change-4.rst
+     - change-4.rst
    * - route-9
      - 2be60d5 (flow ea0445d; stages to routing those of route-6)
      - ECO stage, round 2 of pass 1, stopped (DRT-1231)

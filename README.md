@@ -55,11 +55,16 @@ routing, DRC, LVS, IR drop, power and the goals.
 
 Release 1.2 (the `SATURATED` register at offset 0x018, made as a functional
 ECO on release 1.1's final database, with its own sign-off configuration
-`signoff/kromeriz_pnc_eco.toml`) is planned, patched and benched but not
-signed off: its patched copy passes sign-off's lock, design, bench and
-mutant checks in CI, and the ECO stage ran on a trial, but no run has yet
-written its layout (runs change-1 and change-2). Every figure in the table
-above is release 1.1's.
+`signoff/kromeriz_pnc_eco.toml`) is not signed off. Its patched copy passes
+sign-off's lock, design, bench and mutant checks in CI. Run change-3 built
+it from an empty build folder (release 1.1 again byte for byte on the way)
+and run change-4 added a closing third pass: the ECO's sign-off then passed
+frozen, slack (setup +20.9 ps at SS, hold +15.0 ps at FF in the stage's
+extraction), equivalence, RTL, gate-level simulation, LVS, IR drop and the
+goals, and failed on slew at SS (four pins, up to 331.1 ps against 320 ps)
+and on one M3 corner spacing. A fourth, closing pass is in the flow and has
+not run; the release run and views of release 1.2 have not been made.
+Every figure in the table above is release 1.1's.
 
 Open, none of them a sign-off bar (each in full in the release 1.1 record
 in `runs/`):
