@@ -64,19 +64,42 @@ Sign-off (``signoff run signoff/kromeriz_pnc_eco.toml``):
          fail slew/shift/SS: 4 pins over; worst eco__085193_/A1 0.3311 ns (at most 0.32), _089910_/A1 0.3276 ns (at most 0.32)
    PASS  slack        36 of 36 items passed
 
-SIGNOFF_RESULT
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+         fail rules/Corner_Spacing/M3: 1: net7397 and net9961 at 233.343 21.966 um
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL kromeriz_pnc-eco (not signed off): 27 passed; failed: routing, electrical
+
+Sign-off's figures: setup +20.8 ps at SS and hold +15.0 ps at FF in both
+modes (review finding R2's 10 ps aim is met on sign-off's extraction),
+shift setup +609.0 ps; 890 cells added (at most 1,500), 374 removed, 25
+resized, 4 moved, 2,880 nets routed again (at most 3,000); 66,473 placed
+cells, cell area 9,348.4 um2, wire length 454,449 um, power 85.0 mW, IR drop
+1.15%. The deck's sample of windows was clean. The corner-spacing marker
+is the one the third pass's checker named after its last round, between a
+net it routed and one it freed in round 3. The figures that ``--record``
+wrote into the clone's ``runs/signoff.csv`` are not committed, since the run
+failed. After sign-off, ``READY PATH PASS: 197 endpoints, worst setup
++137.6 ps, worst hold +42.3 ps``.
 
 What it shows, and what is next
 -------------------------------
 
 - The frozen placement and setup misses of change-3 are closed; the
-  corner-spacing marker between ``_001635_`` and ``_045326_`` is gone.
-- Slew at SS is still over the limit on four pins. The stage's own view
-  after the third pass names one of them, ``eco__085193_/A1`` on net
-  ``_039093_``, which the first pass routed and the third did not route
-  again; its view before that pass named neither this pin nor the other
-  three. Why the third pass's repair, at 288 ps, left that net is not
-  found. The commit after this run adds a fourth, closing pass that repairs
-  on the third pass's wiring; it has not run.
+  corner-spacing marker between ``_001635_`` and ``_045326_`` is gone, but
+  the pass's own last round left another. Each pass's last round can leave
+  such a marker; the fourth pass routes the third's again, and its own
+  last round is not covered. A fourth pass also adds to the 2,880 nets
+  routed again, against the goal of at most 3,000.
+- Slew at SS is still over the limit on four pins, all on one net:
+  ``_039093_``, driven by the start cell ``_085834_`` (``INVx1``) and
+  loaded by ``eco__085193_``, ``_089910_`` and ``_087534_`` (0.3276 to
+  0.3311 ns). The first pass routed it and the third did not route it
+  again; the stage's view before the third pass did not name it over
+  320 ps, and its view after the pass did. Why its slew rose in a pass that
+  left its own wiring alone (neighbours' new wiring, or its input's
+  transition) is not found. The commit after this run adds a fourth,
+  closing pass that repairs on the third pass's wiring; it has not run.
 - Not done in this run: the release run of the ECO, ``make eco-views``, and
   a run of ``make eco-signoff`` from an empty build folder.

@@ -61,7 +61,8 @@ it from an empty build folder (release 1.1 again byte for byte on the way)
 and run change-4 added a closing third pass: the ECO's sign-off then passed
 frozen, slack (setup +20.9 ps at SS, hold +15.0 ps at FF in the stage's
 extraction), equivalence, RTL, gate-level simulation, LVS, IR drop and the
-goals, and failed on slew at SS (four pins, up to 331.1 ps against 320 ps)
+goals, and failed on slew at SS (one net, four pins, up to 331.1 ps against
+320 ps)
 and on one M3 corner spacing. A fourth, closing pass is in the flow and has
 not run; the release run and views of release 1.2 have not been made.
 Every figure in the table above is release 1.1's.
