@@ -15,12 +15,6 @@ name = ["fft0_ready", "fft1_ready", "est_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.400]
 
-# symbol numbers travel with the other fft inputs
-[[timing.port]]
-name = ["fft0_symbol", "fft1_symbol"]
-modes = ["func"]
-input_ns = [0.0, 0.360]
-
 # scan, shifted at 100 MHz by the tester
 [[timing.port]]
 name = ["scan_in", "scan_en"]
