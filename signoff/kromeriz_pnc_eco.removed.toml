@@ -380,6 +380,7 @@ except = [
     # resized by the ECO's slew or setup repair and moved by its legalizer
     "_085753_",
     "_085790_",
+    "_085834_",
     "_086111_",
     "_086186_",
 ]
