@@ -245,6 +245,17 @@ with it.
      - see change-4.rst
      - see change-4.rst
      - change-4.rst
+   * - change-5
+     - 92dd5dd, ``make eco-signoff`` from an empty build folder (four passes); sign-off again at b0113c2
+     - GDS, whole sign-off run: SIGNOFF PASS (29 passed) after the exceptions file gained the resized start cell
+     - +20.9 (sign-off)
+     - 0.0
+     - +15.0 (sign-off, FF, both modes)
+     - 0
+     - 0 router; deck clean on its windows
+     - 66,478
+     - 9,349
+     - change-5.rst
    * - route-9
      - 2be60d5 (flow ea0445d; stages to routing those of route-6)
      - ECO stage, round 2 of pass 1, stopped (DRT-1231)
