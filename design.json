@@ -65,8 +65,8 @@
       "+test=estimates",
       "+test=identity",
       "+test=saturation",
-      "+test=late_ready",
-      "+test=slot_release",
+      "+test=saturated_read",
+      "+test=late_ready,slot_release",
       "+test=realign",
       "+test=stress +seed=2"
     ]

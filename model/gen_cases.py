@@ -13,6 +13,8 @@ words are packed {im, re}, the symbols and outputs as 12 + 12 bits, the taps as
                              configuration index, flags}, 8 bits each
     taps.hex                 j(-1), j(0), j(1) of every symbol
     out_l0.hex, out_l1.hex   expected output, as the input
+    saturated.hex            SATURATED.COUNT of every symbol, the subcarriers of
+                             both layers with a saturated component (4 digits)
 
 Before the first symbol, and whenever the load index changes, the testbench
 commits the symbol's configuration and then sends that load. The load must
@@ -357,7 +359,7 @@ def write_file(path, lines):
 
 def write_case(case, directory):
     directory.mkdir(parents=True, exist_ok=True)
-    lines = {name: [] for name in ("sym_l0", "sym_l1", "plan", "taps", "out_l0", "out_l1")}
+    lines = {name: [] for name in ("sym_l0", "sym_l1", "plan", "taps", "out_l0", "out_l1", "saturated")}
 
     for symbol in case.symbols:
         words = None if symbol.load == NO_LOAD else case.loads[symbol.load]
@@ -370,6 +372,7 @@ def write_case(case, directory):
         lines["taps"] += map(tap_word, taps)
         lines["plan"].append("%02x%02x%02x%02x" % (symbol.number, symbol.load, symbol.config,
                                                    flag_bits(flags)))
+        lines["saturated"].append("%04x" % flags.saturated_count)
 
     lines["est"] = ["%016x" % word for load in case.loads for word in load]
     lines["config"] = []

@@ -56,6 +56,7 @@ class Flags:
     saturation: bool = False
     chunk_range: bool = False
     no_estimate: bool = False
+    saturated_count: int = 0
 
 
 # rounding and saturation
@@ -250,19 +251,30 @@ def solve(gram_matrix, rhs, loading, identity):
 
 # sweep
 
-def sweep(y_layer, taps):
+def sweep_subcarriers(y_layer, taps):
     minus, centre, plus = (conj(tap) for tap in taps)
     out_layer = []
-    saturation = False
+    saturated = []
     for k in range(SUBCARRIERS):
         total = add(add(product(plus, y_layer[(k + 1) % SUBCARRIERS]),
                         product(centre, y_layer[k])),
                     product(minus, y_layer[k - 1]))
         exact = (rnd(total[0], TAP_FRACTION), rnd(total[1], TAP_FRACTION))
         value = (sat(exact[0], SAMPLE_BITS), sat(exact[1], SAMPLE_BITS))
-        saturation |= value != exact
         out_layer.append(value)
-    return out_layer, saturation
+        saturated.append(value != exact)
+    return out_layer, saturated
+
+
+def sweep(y_layer, taps):
+    out_layer, saturated = sweep_subcarriers(y_layer, taps)
+    return out_layer, any(saturated)
+
+
+# SATURATED register, SYMBOL above COUNT
+
+def saturated_register(symbol_count, saturated_count):
+    return (symbol_count & 0xFFFF) << 16 | saturated_count
 
 
 # one symbol
@@ -277,7 +289,8 @@ def process_symbol(y0, y1, est_words, config):
         taps, flags.singular = solve(gram_matrix, rhs, config.loading, counted == 0)
         flags.singular |= counted == 0
 
-    out0, saturation0 = sweep(y0, taps)
-    out1, saturation1 = sweep(y1, taps)
-    flags.saturation = saturation0 or saturation1
+    out0, saturated0 = sweep_subcarriers(y0, taps)
+    out1, saturated1 = sweep_subcarriers(y1, taps)
+    flags.saturated_count = sum(saturated0) + sum(saturated1)
+    flags.saturation = flags.saturated_count != 0
     return taps, out0, out1, flags

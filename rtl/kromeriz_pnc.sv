@@ -73,6 +73,8 @@ module kromeriz_pnc #(
     logic [31:0]  symbol_count;
     logic [6:0]   status_set;
     logic [31:0]  status_symbol_count;
+    logic [12:0]  symbol_saturated;
+    logic [12:0]  status_saturated;
 
     // ingress
     logic [1:0]       event_valid;
@@ -612,7 +614,8 @@ module kromeriz_pnc #(
         .event_layer_align (event_layer_align),
         .event_no_estimate (event_no_estimate),
         .status_events     (status_events),
-        .symbol_count      (symbol_count)
+        .symbol_count      (symbol_count),
+        .symbol_saturated  (symbol_saturated)
     );
 
     // fabric side and crossings
@@ -637,7 +640,8 @@ module kromeriz_pnc #(
         .commit_request      (commit_request),
         .commit_busy         (commit_busy),
         .status_set          (status_set),
-        .status_symbol_count (status_symbol_count)
+        .status_symbol_count (status_symbol_count),
+        .status_saturated    (status_saturated)
     );
 
     pnc_config_cdc u_config_cdc (
@@ -667,8 +671,10 @@ module kromeriz_pnc #(
         .fabric_reset        (fabric_reset),
         .status_events       (status_events),
         .symbol_count        (symbol_count),
+        .symbol_saturated    (symbol_saturated),
         .status_set          (status_set),
-        .status_symbol_count (status_symbol_count)
+        .status_symbol_count (status_symbol_count),
+        .status_saturated    (status_saturated)
     );
 
 endmodule

@@ -19,7 +19,8 @@ module pnc_ahb_regs (
     output logic         commit_request,
     input  logic         commit_busy,
     input  logic [6:0]   status_set,
-    input  logic [31:0]  status_symbol_count
+    input  logic [31:0]  status_symbol_count,
+    input  logic [12:0]  status_saturated
 );
 
     localparam logic [31:0] BLOCK_ID = 32'h504E_4301;
@@ -31,6 +32,7 @@ module pnc_ahb_regs (
     localparam logic [9:0] WORD_CHUNK_COUNT = 10'h003;
     localparam logic [9:0] WORD_STATUS = 10'h004;
     localparam logic [9:0] WORD_SYMBOL_COUNT = 10'h005;
+    localparam logic [9:0] WORD_SATURATED = 10'h006;
     localparam logic [5:0] GROUP_CONTROL = 6'h00;
     localparam logic [5:0] GROUP_START0 = 6'h01;
     localparam logic [5:0] GROUP_START1 = 6'h02;
@@ -123,6 +125,10 @@ module pnc_ahb_regs (
                     end
                     WORD_STATUS: hrdata[6:0] = status_q;
                     WORD_SYMBOL_COUNT: hrdata = status_symbol_count;
+                    WORD_SATURATED: begin
+                        hrdata[12:0] = status_saturated;
+                        hrdata[31:16] = status_symbol_count[15:0];
+                    end
                     default: hrdata = '0;
                 endcase
             end

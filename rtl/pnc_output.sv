@@ -26,7 +26,8 @@ module pnc_output #(
     input  logic                  event_no_estimate,
     // status
     output logic [6:0]            status_events,
-    output logic [31:0]           symbol_count
+    output logic [31:0]           symbol_count,
+    output logic [12:0]           symbol_saturated
 );
 
     logic                gated_clk;
@@ -36,6 +37,8 @@ module pnc_output #(
     logic                last_q;
     logic [LANES*24-1:0] data_q;
     logic                saturation;
+    logic [12:0]         entering_saturated;
+    logic [12:0]         running_saturated_q;
 
     // demapper ready, registered at the port
     always_ff @(posedge clk) begin
@@ -81,6 +84,27 @@ module pnc_output #(
             symbol_count <= '0;
         end else if (valid_q & ready_q & last_q) begin
             symbol_count <= symbol_count + 32'd1;
+        end
+    end
+
+    // saturated subcarriers of the symbol in progress and of the last one
+    always_comb begin
+        entering_saturated = '0;
+        for (int l = 0; l < LANES; l++)
+            entering_saturated = entering_saturated + 13'(result_saturated[l]);
+    end
+
+    // The last beat of a symbol entered the output register before it
+    // transfers, so the running count is complete when the total is taken.
+    always_ff @(posedge gated_clk) begin
+        if (core_reset) begin
+            running_saturated_q <= '0;
+            symbol_saturated <= '0;
+        end else if (valid_q & ready_q & last_q) begin
+            running_saturated_q <= result_valid ? entering_saturated : '0;
+            symbol_saturated <= running_saturated_q;
+        end else if (result_valid) begin
+            running_saturated_q <= running_saturated_q + entering_saturated;
         end
     end
 

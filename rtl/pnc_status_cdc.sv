@@ -5,8 +5,10 @@ module pnc_status_cdc (
     input  logic        fabric_reset,
     input  logic [6:0]  status_events,
     input  logic [31:0] symbol_count,
+    input  logic [12:0] symbol_saturated,
     output logic [6:0]  status_set,
-    output logic [31:0] status_symbol_count
+    output logic [31:0] status_symbol_count,
+    output logic [12:0] status_saturated
 );
 
     logic        request_q;
@@ -17,6 +19,7 @@ module pnc_status_cdc (
     logic [6:0]  sticky_q;
     logic [6:0]  snapshot_bits_q;
     logic [31:0] snapshot_count_q;
+    logic [12:0] snapshot_saturated_q;
     logic        request_sync;
     logic [3:0]  fabric_guard_q;
     logic        fabric_guard_done;
@@ -72,6 +75,7 @@ module pnc_status_cdc (
         if (capture) begin
             snapshot_bits_q <= sticky_q;
             snapshot_count_q <= symbol_count;
+            snapshot_saturated_q <= symbol_saturated;
         end
     end
 
@@ -122,10 +126,13 @@ module pnc_status_cdc (
     assign status_set = taken_q ? taken_bits_q : '0;
 
     always_ff @(posedge hclk) begin
-        if (fabric_reset)
+        if (fabric_reset) begin
             status_symbol_count <= '0;
-        else if (take)
+            status_saturated <= '0;
+        end else if (take) begin
             status_symbol_count <= snapshot_count_q;
+            status_saturated <= snapshot_saturated_q;
+        end
     end
 
 endmodule

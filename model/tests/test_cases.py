@@ -3,7 +3,7 @@ from pathlib import Path
 import gen_cases
 
 CASE_NAMES = ("nominal", "switch", "saturation", "singular", "noest", "range", "stress")
-FILES = ("sym_l0", "sym_l1", "est", "config", "plan", "taps", "out_l0", "out_l1")
+FILES = ("sym_l0", "sym_l1", "est", "config", "plan", "taps", "out_l0", "out_l1", "saturated")
 
 
 def test_committed_cases_are_current(tmp_path):
@@ -29,6 +29,8 @@ def test_case_files_line_counts():
             assert len(lines[name]) - 1 == 3168 * symbols, (case, name)
             assert all(len(line) == 6 for line in lines[name][1:])
         assert len(lines["taps"]) - 1 == 3 * symbols
+        assert len(lines["saturated"]) - 1 == symbols
+        assert all(len(line) == 4 for line in lines["saturated"][1:])
         assert (len(lines["est"]) - 1) % 128 == 0
         assert (len(lines["config"]) - 1) % 35 == 0
 
@@ -50,3 +52,22 @@ def test_case_plans():
     noest = gen_cases.CASES_DIR / "noest"
     for layer in ("l0", "l1"):
         assert (noest / f"out_{layer}.hex").read_bytes() == (noest / f"sym_{layer}.hex").read_bytes()
+
+
+def test_case_counts():
+    expected = {
+        "nominal": [0, 0, 0, 0],
+        "switch": [0, 0, 0, 0],
+        "saturation": [929, 311],
+        "singular": [0, 0],
+        "noest": [0, 0],
+        "range": [0],
+        "stress": [0, 5911, 0],
+    }
+    for case, counts in expected.items():
+        lines = (gen_cases.CASES_DIR / case / "saturated.hex").read_text().splitlines()[1:]
+        assert [int(line, 16) for line in lines] == counts, case
+
+        # a symbol saturates exactly when it counts a subcarrier
+        plan = (gen_cases.CASES_DIR / case / "plan.hex").read_text().splitlines()[1:]
+        assert [bool(int(line, 16) & 2) for line in plan] == [count > 0 for count in counts], case
