@@ -39,10 +39,6 @@ include flow/views/views.mk
 include scripts/targets.mk
 include scripts/ready_path.mk
 
-# patched copy for an ECO, build/eco
-include eco/eco.mk
-include flow/change.mk
-
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
 
