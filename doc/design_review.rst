@@ -33,8 +33,10 @@ First review
        in reset for two edges after AHB-Lite has released it, so the first
        two transfers are lost.
      - high
-     - ``hresetn`` is timed as an AHB input and used directly as a
-       synchronous reset.
+     - ``hresetn`` passes two ``hclk`` flops for its assertion, and the
+       fabric reset is the second flop ANDed with the inverted port, so
+       ``hresetn`` can be asserted at any time and its release acts at once.
+       The release is timed as an AHB input.
      - ``fabric_reset``: AHB write in the first cycle after ``hresetn``
        rises, read back.
    * - DR-3

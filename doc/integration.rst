@@ -180,14 +180,18 @@ running with its registers unchanged.
        fabric resends its holding registers unchanged.
    * - ``hresetn``, active low
      - fabric (``hclk``)
-     - synchronous, an AHB-Lite input with its budget
-     - Resets the AHB registers to the values of the interface manual. The
-       core keeps its configuration and goes on processing, and nothing is
-       resent until the next commit.
+     - asserted at any time and held low for at least three ``hclk`` edges,
+       released on an ``hclk`` edge as an AHB-Lite input with its budget
+     - Takes effect through two ``hclk`` flops, at the second edge after it
+       falls. Its release acts at once, and the first transfer after it is
+       served. Resets the AHB registers to the values of the interface
+       manual. The core keeps its configuration and goes on processing, and
+       nothing is resent until the next commit, so a core reset before that
+       commit leaves the core without a configuration.
 
 A commit cut by a reset of either side completes or is repeated, and the core
-never takes a mix of two configurations. In ``test_mode`` the core reset
-synchronizer is bypassed and the tester drives both resets.
+never takes a mix of two configurations. In ``test_mode`` both reset
+synchronizers are bypassed and the tester drives both resets directly.
 
 Start-up
 --------
@@ -204,7 +208,7 @@ Test
 
 ``test_mode`` and ``scan_en`` must be tied low in the application. For test,
 ``test_mode`` is held high for the whole test. It opens the AND gates on the
-scan ports and bypasses the core reset synchronizer. ``scan_en`` high shifts
+scan ports and bypasses both reset synchronizers. ``scan_en`` high shifts
 every chain and opens every clock gate through its test enable. Both clocks
 run at 10 ns in shift mode, and every port, the scan ports included, has a
 budget of 2 ns.

@@ -78,7 +78,8 @@ widths are given for ``LANES`` = 2.
    * - ``dm_data[LANES*24-1:0]``
      - out
      - clk
-     - lane l in bits 24l+23 to 24l, {im[11:0], re[11:0]}
+     - lane l in bits 24l+23 to 24l, {im[11:0], re[11:0]}. With two lanes,
+       lane l carries layer l.
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
      - hclk
@@ -102,7 +103,8 @@ widths are given for ``LANES`` = 2.
    * - ``hresetn``
      - in
      - hclk
-     - fabric reset, active low, synchronous
+     - fabric reset, active low, asserted at any time, released on an
+       ``hclk`` edge
    * - ``scan_en``
      - in
      - 
@@ -110,7 +112,7 @@ widths are given for ``LANES`` = 2.
    * - ``test_mode``
      - in
      - 
-     - static test mode, bypasses the core reset synchronizer
+     - static test mode, bypasses both reset synchronizers
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, out
      - 
@@ -122,7 +124,8 @@ FFT ingress
 Each layer is an independent valid/ready stream of one subcarrier a cycle. A
 subcarrier transfers on a rising edge of ``clk`` at which ``fftN_valid`` and
 ``fftN_ready`` are both high. ``fftN_ready`` does not depend on
-``fftN_valid`` in the same cycle.
+``fftN_valid`` in the same cycle. A source may lower valid in any cycle, and
+only an edge with valid and ready high transfers.
 
 A symbol is exactly 3,168 subcarriers, in index order, the first one marked by
 ``fftN_first``. ``fftN_symbol`` is read only with ``fftN_first``. The FFT
@@ -133,21 +136,41 @@ Subcarrier k of a layer is stored in bank ``k mod 2`` of the slot that is
 filling, at address ``k div 2``. The slot is full when both layers have
 delivered 3,168 subcarriers with the same symbol number.
 
-The layers are aligned by symbol number. The slot takes the number of the
-first layer that starts a symbol in it. When the other layer starts a symbol
-in that slot:
+The layers are aligned by symbol number. Each layer fills the two slots in
+turn. A slot is free for a layer when it is empty, or when it is filling and
+the layer has not completed a symbol in it. It is also free when it is
+filling and the layer's completed symbol in it is stale, which means that the
+other layer has neither completed that symbol nor is writing it.
+``fftN_ready`` is low while the core is in reset, until the core holds a
+configuration (section Configuration), and while the slot that the layer
+fills next is not free.
 
-* with the same number, it fills the slot;
-* with an older number (the slot's number minus the layer's is 1 to 8 modulo
-  16), the layer's symbol is accepted and discarded, and the layer tries again
-  at its next ``first``;
-* with a newer number (1 to 7 modulo 16), the slot takes the new number, and
-  what the first layer has written there is discarded. If the first layer has
-  gone on into the other slot, that slot is emptied too and its symbol is
-  discarded, and the first layer fills the realigned slot from its next
-  ``first``.
+An empty slot takes the number of the symbol that starts in it. A start (a
+subcarrier with ``fftN_first``) at a filling slot in which the other layer has
+data is decided by its number:
 
-Every discarded symbol sets ``STATUS.LAYER_ALIGN``.
+* the same number joins the slot;
+* an older number (the slot's number minus the layer's is 1 to 8 modulo 16)
+  is accepted and discarded, and the layer tries again at its next ``first``;
+* a newer number (1 to 7 modulo 16) realigns the slot. The slot takes the new
+  number, and what the other layer has written there is discarded. If that
+  layer has meanwhile moved on to the other slot, what it wrote there is
+  discarded too, and it returns to this slot.
+
+A start at a filling slot in which the other layer has no data gives the slot
+the new number, and any stale data in it is discarded.
+
+Two starts in one cycle at one slot give the slot layer 0's number. Layer 1
+joins if its number is the same, is discarded if it is older, and takes the
+slot if it is newer, in which case layer 0's symbol is discarded. Any earlier
+data in the slot is discarded. When two starts in one cycle are at different
+slots and one of them would realign, layer 0's start is decided alone and
+layer 1's symbol is discarded. A realignment by layer 0 then sends layer 1 to
+that slot.
+
+Every discarded symbol sets ``STATUS.LAYER_ALIGN``. A slot that holds one
+layer's symbol waits, with no time limit, until the other layer delivers its
+partner, or a later ``first`` realigns the slot or replaces it as stale.
 
 Framing errors on one layer are handled alone:
 
@@ -156,11 +179,9 @@ Framing errors on one layer are handled alone:
 * a subcarrier with ``first`` while a symbol is in progress discards the
   symbol in progress, and the new symbol starts in the same slot.
 
-Both set ``STATUS.FFT_FRAMING``.
-
-``fftN_ready`` is low while the core is in reset, until the core holds a
-configuration (section Configuration), and while the slot that the layer
-would fill next is not free.
+Both set ``STATUS.FFT_FRAMING``. After a framing error or lost symbols on one
+layer, every symbol that both layers then deliver complete comes out, except
+at most the first two.
 
 Estimate load
 -------------
@@ -169,7 +190,8 @@ The estimator loads 128 words, one per chunk tone, for two layers of up to 16
 chunks of four tones. Word w of a load holds layer ``w[6]``, chunk ``w[5:2]``
 and tone ``w[1:0]``. A word transfers on a rising edge at which ``est_valid``
 and ``est_ready`` are both high. ``est_ready`` does not depend on
-``est_valid`` in the same cycle.
+``est_valid`` in the same cycle. A source may lower valid in any cycle, and
+only an edge with valid and ready high transfers.
 
 .. list-table::
    :header-rows: 1
@@ -209,10 +231,13 @@ reset is used.
 configuration, while the Gram accumulator reads the estimate memory, and while
 no half is free at the start of a load.
 
-A slot is bound to the latest complete half, and to the configuration bound
-to that half, when its first subcarrier is written. Both layers of the symbol
-use that half. A slot that starts filling while no half is complete gets
-identity taps and sets ``STATUS.NO_ESTIMATE``.
+A slot is bound to the half that is the latest complete half one cycle after
+the slot's first subcarrier transfers, and to the configuration bound to that
+half, so a load whose last word transfers in that cycle or earlier is used.
+A slot keeps its binding when a realignment, or a start over stale data,
+gives it a newer number. Both layers of the symbol use that half. A slot
+bound while no half is complete gets identity taps and sets
+``STATUS.NO_ESTIMATE``.
 
 Demapper output
 ---------------
@@ -226,8 +251,9 @@ low, so a demapper that raises ``dm_ready`` only after it sees ``dm_valid`` is
 served.
 
 With two lanes a beat carries subcarrier k of both layers, and a symbol takes
-3,168 beats, in order of k. With one lane beats alternate between layer 0 and
-layer 1 at the same k, starting with layer 0, and a symbol takes 6,336 beats.
+3,168 beats, in order of k. With two lanes, lane l carries layer l. With one
+lane beats alternate between layer 0 and layer 1 at the same k, starting with
+layer 0, and a symbol takes 6,336 beats.
 ``dm_first`` is high on the first beat and ``dm_last`` on the last beat of a
 symbol. Symbols leave in the order in which their slots became full. With the
 demapper always ready, a two-lane symbol leaves in 3,168 consecutive cycles,
@@ -246,10 +272,14 @@ inserts wait states (``hreadyout`` is always high) and always answers OKAY
 are ignored. The slave does not read ``haddr[1:0]``, ``htrans[0]`` or
 ``hwdata[31:24]``: no writable register field lies above bit 23.
 
-``hresetn`` is released on an ``hclk`` edge and acts as a synchronous reset.
-The first transfer after it is served. A core reset alone leaves the fabric
-registers and the AHB slave running. While the core is in reset, accesses
-complete with the fabric's last copy of the status.
+``hresetn`` can be asserted at any time. The fabric enters reset at the
+second ``hclk`` edge after ``hresetn`` falls and resets its registers at the
+edge after that, so ``hresetn`` must stay low for at least three ``hclk``
+edges. The release, which AHB-Lite makes on an ``hclk`` edge, acts at once,
+and the first transfer after it is served. In ``test_mode`` ``hresetn`` acts
+directly. A core reset alone leaves the fabric registers and the AHB slave
+running. While the core is in reset, accesses complete with the fabric's last
+copy of the status.
 
 Registers
 ---------
@@ -328,7 +358,7 @@ writes.
        accumulated, and wrote identity taps
    * - 1
      - ``SATURATION``
-     - an output component was saturated to 12 bits
+     - a beat with a saturated component was presented at the port
    * - 2
      - ``EST_FRAMING``
      - an estimate load was discarded
@@ -347,8 +377,10 @@ writes.
 
 Writing 1 to a ``STATUS`` bit clears it. An event that reaches the fabric in
 the same cycle as the write sets the bit again. ``STATUS``,
-``SYMBOL_COUNT`` and ``SATURATED`` follow the core within about 15 ``hclk``
-cycles, and within about 65 ``clk`` cycles more after a core reset.
+``SYMBOL_COUNT`` and ``SATURATED`` follow the core within at most 17
+``hclk`` cycles. After a core reset the bound counts from 67 ``clk`` cycles
+after ``rst_n`` rises, and after a fabric reset from 15 ``hclk`` cycles after
+the edge at which ``hresetn`` is released.
 
 A symbol is completed when its last beat transfers to the demapper (section
 Demapper output), which is also when ``SYMBOL_COUNT`` counts it. A
@@ -373,7 +405,8 @@ read in the first cycle after the reset ends returns that pair. Once the
 core's status after the reset reaches the fabric, ``SATURATED`` and
 ``SYMBOL_COUNT`` read zero until a symbol completes. After ``hresetn`` rises,
 ``SATURATED`` and ``SYMBOL_COUNT`` read zero for at least 16 ``hclk``
-cycles, until the core's status next reaches the fabric.
+cycles, counted from the ``hclk`` edge at which ``hresetn`` is released,
+until the core's status next reaches the fabric.
 
 Configuration
 -------------
@@ -388,14 +421,15 @@ then copies the configuration registers as they are when it starts. A core
 reset makes the core fetch the configuration again, and the fabric answers by
 sending the holding registers again, unchanged. The core accepts no
 subcarrier and no estimate word until it has a configuration, and after a
-core reset it always ends up with the latest committed configuration. After a
-fabric reset there is nothing to resend until the next commit.
+core reset it ends up with the latest committed configuration. If a fabric
+reset came after the latest commit, a core reset leaves the core without a
+configuration, with ``fftN_ready`` and ``est_ready`` low, until the next
+commit.
 
 The core keeps the latest committed configuration until the next complete
 estimate load, and then binds it to that load's half. A slot uses the
 configuration bound to its half. Chunk positions and estimates therefore
-always take effect together, at the first slot that starts filling after the
-load completed.
+always take effect together, at the first slot bound to that load's half.
 
 A chunk count above 16 counts as 16. A chunk whose start is above 3,164 is
 skipped. Both set ``STATUS.CHUNK_RANGE`` when the slot's Gram accumulation

@@ -370,9 +370,15 @@ The SDC clock names equal the port names. ``rst_n`` passes as data through
 two ``clk`` flops without an asynchronous clear, so both its assertion and its
 release are synchronous, and the synchronizer's output gates ``fft0_ready``,
 ``fft1_ready``, ``est_ready`` and ``dm_valid``. The core needs a running clock
-to enter reset. ``hresetn`` is released on an ``hclk`` edge by the AHB-Lite
-fabric, so it is timed as an AHB input and used directly as a synchronous
-reset. No flop has an asynchronous reset, since ASAP7 scan flops have no
+to enter reset. ``hresetn`` passes through two ``hclk`` flops without an
+asynchronous clear, and the fabric reset is the second flop ANDed with the
+inverted port. Its assertion can therefore come at any time and takes effect
+at the second ``hclk`` edge, while its release, which the AHB-Lite fabric
+makes on an ``hclk`` edge, acts at once, so the first transfer after it is
+served. The second flop is also cleared at the first edge after the release,
+so that an assertion soon after a release waits for the two flops as well.
+Nothing else in the fabric reads ``hresetn``, and its release is timed as an
+AHB input. No flop has an asynchronous reset, since ASAP7 scan flops have no
 reset pin.
 
 .. list-table::
@@ -391,10 +397,10 @@ reset pin.
      - 1
      - both 10 ns
 
-In ``test_mode`` the core reset synchronizer is bypassed, so the tester drives
-both resets. The timing corners are the kit's SS (0.63 V, 100 C), TT and FF,
-with 5% OCV on cells and nets and 10% on the macros, whose views are typical
-only.
+In ``test_mode`` both reset synchronizers are bypassed, so the tester drives
+both resets directly. The timing corners are the kit's SS (0.63 V, 100 C), TT
+and FF, with 5% OCV on cells and nets and 10% on the macros, whose views are
+typical only.
 
 Configuration crosses from ``hclk`` to ``clk`` as held registers qualified by
 a synchronized request and acknowledge. The holding registers are loaded only
@@ -402,6 +408,21 @@ when a transfer starts and have no reset, so a reset of either side during a
 transfer leaves them stable and the core copies a consistent set. Status
 crosses back the same way, as a snapshot of the events since the previous
 one.
+
+The core requests a new snapshot as soon as the previous one is
+acknowledged. Each of the four synchronizations of a round takes at most
+three cycles of the receiving clock, and the response to it one cycle more,
+so a round takes at most 8 ``hclk`` and 8 ``clk`` cycles. A count that
+changes at the edge of a snapshot misses it, and the fabric loads it at most
+12 ``hclk`` and 8 ``clk`` cycles later (37.1 ns). The output stage registers
+an event one ``clk`` cycle before it joins the events that a snapshot copies,
+and ``STATUS`` is set one ``hclk`` cycle after the fabric takes the snapshot.
+An event therefore reaches ``STATUS`` at most 13 ``hclk`` and 9 ``clk``
+cycles (40.5 ns) after the output stage registers it, which is under the 17
+``hclk`` cycles of the interface manual. After a core reset the first
+snapshot waits 64 ``clk`` cycles after the synchronized reset falls, at most
+67 after ``rst_n`` rises, and after a fabric reset the fabric takes none for
+15 ``hclk`` cycles, so the bound then counts from the end of that wait.
 
 Saturation count
 ~~~~~~~~~~~~~~~~
