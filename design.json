@@ -60,12 +60,12 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=registers",
+      "+test=fabric_reset,reset_commit",
+      "+test=registers,realign_no_first",
       "+test=estimates",
-      "+test=identity",
-      "+test=saturation",
-      "+test=saturated_read",
+      "+test=identity,realign_cut_short",
+      "+test=saturation,realign_extra_first",
+      "+test=saturated_read,lost_symbols",
       "+test=late_ready,slot_release",
       "+test=realign",
       "+test=stress +seed=2"

@@ -105,6 +105,7 @@ module kromeriz_pnc_tb;
   string test_name = "workload";
   string case_root = "tests/cases";
   real clk_period = 0.889;
+  int clk_period_ps = 889;
   real hclk_period = 2.5;
   int seed = 1;
   longint watchdog_cycles = 200000;
@@ -135,6 +136,7 @@ module kromeriz_pnc_tb;
     int period_ps, high_ps;
     void'($value$plusargs("period_ns=%f", clk_period));
     period_ps = int'(clk_period * 1000.0);
+    clk_period_ps = period_ps;
     high_ps = period_ps / 2;
     #0.05;
     forever begin
@@ -371,6 +373,8 @@ module kromeriz_pnc_tb;
     int number;
     int min_loads;
     longint min_other;
+    bit gap;
+    int index;
   } fft_seg_t;
 
   fft_seg_t fft_q[2][$];
@@ -385,6 +389,10 @@ module kromeriz_pnc_tb;
   longint fft_last_xfer_cyc[2] = '{0, 0};
   int fft_gap_pct = 0;
   bit fft_quiet[2] = '{0, 0};
+  bit fft_lockstep = 0;
+  int fft_skew = 0;
+  longint fft_base[2] = '{0, 0};
+  longint input_moved_cyc = 0;
 
   // estimate driver
   typedef struct {
@@ -409,6 +417,7 @@ module kromeriz_pnc_tb;
   typedef struct {
     int c, s;
     bit identity;
+    bit optional;
   } exp_t;
 
   exp_t exp_q[$];
@@ -422,6 +431,7 @@ module kromeriz_pnc_tb;
   int syms_out = 0;
   int last_count = 0;
   int syms_checked = 0;
+  int syms_skipped = 0;
   int beat_errors = 0;
   bit in_sweep = 0;
   longint sweep_cycles_now = 0;
@@ -457,22 +467,44 @@ module kromeriz_pnc_tb;
     return n - fft_pos[layer];
   endfunction
 
+  function automatic void fft_taken(int layer);
+    fft_total[layer]++;
+    input_moved_cyc = cyc;
+    if (fft_first[layer]) begin
+      fft_firsts[layer]++;
+      fft_first_xfer_cyc[layer] = cyc;
+    end
+    if (fft_q[layer][0].start + fft_pos[layer] == SC - 1) fft_last_xfer_cyc[layer] = cyc;
+    fft_pos[layer]++;
+    if (fft_pos[layer] >= fft_q[layer][0].count) begin
+      void'(fft_q[layer].pop_front());
+      fft_pos[layer] = 0;
+      fft_segs_done[layer]++;
+    end
+  endfunction
+
+  function automatic void fft_offer(int layer);
+    fft_seg_t seg = fft_q[layer][0];
+    logic [23:0] w = sym_word(seg.c, seg.s, layer, seg.start + fft_pos[layer]);
+    fft_valid[layer] = 1;
+    fft_first[layer] = seg.first && fft_pos[layer] == 0;
+    fft_symbol[layer] = fft_first[layer] ? 4'(seg.number) : 4'(rand32());
+    fft_re[layer] = w[11:0];
+    fft_im[layer] = w[23:12];
+  endfunction
+
+  function automatic void fft_idle(int layer);
+    logic [31:0] junk = rand32();
+    fft_valid[layer] = 0;
+    fft_first[layer] = junk[31] & ~fft_quiet[layer];
+    fft_symbol[layer] = junk[27:24];
+    fft_re[layer] = junk[11:0];
+    fft_im[layer] = junk[23:12];
+  endfunction
+
   function automatic void fft_step(int layer);
     bit hold, offer;
-    if (fft_hs[layer]) begin
-      fft_total[layer]++;
-      if (fft_first[layer]) begin
-        fft_firsts[layer]++;
-        fft_first_xfer_cyc[layer] = cyc;
-      end
-      if (fft_q[layer][0].start + fft_pos[layer] == SC - 1) fft_last_xfer_cyc[layer] = cyc;
-      fft_pos[layer]++;
-      if (fft_pos[layer] >= fft_q[layer][0].count) begin
-        void'(fft_q[layer].pop_front());
-        fft_pos[layer] = 0;
-        fft_segs_done[layer]++;
-      end
-    end
+    if (fft_hs[layer]) fft_taken(layer);
     hold = fft_valid[layer] && !fft_hs[layer];
     offer = hold;
     if (!hold && fft_q[layer].size() != 0) begin
@@ -480,29 +512,45 @@ module kromeriz_pnc_tb;
       offer = 1;
       if (fft_pos[layer] == 0 && (est_loads < seg.min_loads || fft_total[1-layer] < seg.min_other)) offer = 0;
       if (fft_gap_pct != 0 && rand_below(100) < fft_gap_pct) offer = 0;
+      if (fft_skew != 0 && (fft_total[layer] - fft_base[layer]) - (fft_total[1-layer] - fft_base[1-layer]) > fft_skew)
+        offer = 0;
     end
-    if (offer && !hold) begin
-      fft_seg_t seg = fft_q[layer][0];
-      logic [23:0] w = sym_word(seg.c, seg.s, layer, seg.start + fft_pos[layer]);
-      fft_valid[layer] = 1;
-      fft_first[layer] = seg.first && fft_pos[layer] == 0;
-      fft_symbol[layer] = fft_first[layer] ? 4'(seg.number) : 4'(rand32());
-      fft_re[layer] = w[11:0];
-      fft_im[layer] = w[23:12];
-    end else if (!offer) begin
-      logic [31:0] junk = rand32();
-      fft_valid[layer] = 0;
-      fft_first[layer] = junk[31] & ~fft_quiet[layer];
-      fft_symbol[layer] = junk[27:24];
-      fft_re[layer] = junk[11:0];
-      fft_im[layer] = junk[23:12];
-    end
+    if (offer && !hold) fft_offer(layer);
+    else if (!offer) fft_idle(layer);
     fft_hs[layer] = fft_valid[layer] && fft_ready[layer] === 1'b1;
+  endfunction
+
+  // An FFT that moves both layers together offers subcarrier i of both only in a cycle in which both
+  // readies are high, so each pair transfers on one edge. A gap segment leaves its layer idle for that
+  // many pairs, as a symbol cut short does.
+  function automatic void fft_pair_step();
+    bit pair;
+    for (int layer = 0; layer < 2; layer++)
+      if (fft_hs[layer]) fft_taken(layer);
+    pair = fft_ready === 2'b11 && (fft_q[0].size() != 0 || fft_q[1].size() != 0);
+    if (pair && fft_gap_pct != 0 && rand_below(100) < fft_gap_pct) pair = 0;
+    for (int layer = 0; layer < 2; layer++) begin
+      if (pair && fft_q[layer].size() != 0 && !fft_q[layer][0].gap) begin
+        fft_offer(layer);
+      end else begin
+        if (pair && fft_q[layer].size() != 0) begin
+          fft_pos[layer]++;
+          if (fft_pos[layer] >= fft_q[layer][0].count) begin
+            void'(fft_q[layer].pop_front());
+            fft_pos[layer] = 0;
+            fft_segs_done[layer]++;
+          end
+        end
+        fft_idle(layer);
+      end
+      fft_hs[layer] = fft_valid[layer] && fft_ready[layer] === 1'b1;
+    end
   endfunction
 
   function automatic void est_step();
     bit hold, offer;
     if (est_hs) begin
+      input_moved_cyc = cyc;
       if (est_pos == 0) est_first_xfer_cyc = cyc;
       est_total++;
       est_pos++;
@@ -535,6 +583,13 @@ module kromeriz_pnc_tb;
     return note;
   endfunction
 
+  function automatic logic [LANES*24-1:0] first_beat(exp_t e);
+    logic [LANES*24-1:0] w;
+    for (int lane = 0; lane < LANES; lane++)
+      w[lane*24 +: 24] = e.identity ? sym_word(e.c, e.s, lane, 0) : out_word(e.c, e.s, lane, 0);
+    return w;
+  endfunction
+
   function automatic void score_beat();
     exp_t e;
     int layer, k;
@@ -542,6 +597,14 @@ module kromeriz_pnc_tb;
     if (exp_q.size() == 0) begin
       fail($sformatf("beat outside symbols: dm_first=%b dm_last=%b data=%h", dm_first, dm_last, dm_data));
       return;
+    end
+
+    // a symbol that the documents allow to be lost is passed over when the first beat is not its own
+    while (beat == 0 && exp_q.size() > 1 && exp_q[0].optional && dm_data !== first_beat(exp_q[0])) begin
+      $display("%0.3f ns: the symbol with the data of %s %0d did not come out, which is allowed here", $realtime,
+               case_name[exp_q[0].c], exp_q[0].s);
+      syms_skipped++;
+      void'(exp_q.pop_front());
     end
     e = exp_q[0];
     if (dm_first !== (beat == 0) || dm_last !== (beat == BEATS - 1)) begin
@@ -677,8 +740,12 @@ module kromeriz_pnc_tb;
     if (checks_on && $isunknown({fft_ready, est_ready}))
       fail("fft_ready or est_ready unknown");
 
-    fft_step(0);
-    fft_step(1);
+    if (fft_lockstep) begin
+      fft_pair_step();
+    end else begin
+      fft_step(0);
+      fft_step(1);
+    end
     est_step();
     dm_step();
 
@@ -1005,6 +1072,8 @@ module kromeriz_pnc_tb;
     seg.number = number;
     seg.min_loads = min_loads;
     seg.min_other = min_other;
+    seg.gap = 0;
+    seg.index = s;
     fft_q[layer].push_back(seg);
     fft_segs_pushed[layer]++;
     if (first) fft_firsts_pushed[layer]++;
@@ -1017,11 +1086,12 @@ module kromeriz_pnc_tb;
     push_fft(1, c, s, 0, SC, 1, number, min_loads, lag > 0 ? layer0_start + longint'(lag) : 0);
   endtask
 
-  task automatic expect_symbol(int c, int s, bit identity = 0);
+  task automatic expect_symbol(int c, int s, bit identity = 0, bit optional = 0);
     exp_t e;
     e.c = c;
     e.s = s;
     e.identity = identity;
+    e.optional = optional;
     exp_q.push_back(e);
   endtask
 
@@ -1080,6 +1150,20 @@ module kromeriz_pnc_tb;
     hresetn = 0;
     rng = seed == 0 ? 32'h2545_F491 : 32'(seed) * 32'h9E37_79B9;
     repeat (6) @(negedge hclk);
+
+    // Each test in a comma list starts from the bench's defaults. They are set once the core reset
+    // has acted, so a beat that the test before left waiting is never taken.
+    dm_mode = DM_ALWAYS;
+    dm_ready_pct = 100;
+    fft_gap_pct = 0;
+    est_gap_pct = 0;
+    fft_lockstep = 0;
+    fft_skew = 0;
+    fft_quiet = '{0, 0};
+    sweep_exact = 0;
+    window_armed = 0;
+    window_open = 0;
+
     hresetn = 1;
     @(negedge hclk);
     ahb_checks_on = 1;
@@ -2021,6 +2105,319 @@ module kromeriz_pnc_tb;
     clear_status();
   endtask
 
+  // error bursts on one layer
+
+  // A slot is needed again two symbol periods after it starts filling, so an FFT kept waiting that long
+  // with data to send has met a stalled ingress.
+  localparam longint STALL_CYCLES = 20024;
+
+  localparam int NO_FIRST = 0, EXTRA_FIRST = 1, CUT_SHORT = 2;
+  string burst_name[3] = '{"without a first flag", "with a second first flag at subcarrier 1200",
+                           "cut short after 2000 subcarriers"};
+
+  // m is the symbol's place in the test, which picks its data and its number
+  task automatic push_part(int layer, int m, int number, int start, int count, bit first, bit gap = 0);
+    fft_seg_t seg;
+    seg.c = NOMINAL;
+    seg.s = m % 4;
+    seg.start = start;
+    seg.count = count;
+    seg.first = first;
+    seg.number = number;
+    seg.min_loads = 0;
+    seg.min_other = 0;
+    seg.gap = gap;
+    seg.index = m;
+    fft_q[layer].push_back(seg);
+    fft_segs_pushed[layer]++;
+    if (first) fft_firsts_pushed[layer]++;
+  endtask
+
+  function automatic string fft_place(int layer);
+    if (fft_q[layer].size() == 0) return $sformatf("layer %0d done", layer);
+    return $sformatf("layer %0d at symbol %0d subcarrier %0d", layer, fft_q[layer][0].index,
+                     fft_q[layer][0].start + fft_pos[layer]);
+  endfunction
+
+  // the rest of a test that cannot finish is dropped, and the next test starts from its own resets
+  task automatic drop_stimulus();
+    dm_mode = DM_OFF;
+    for (int layer = 0; layer < 2; layer++) begin
+      fft_q[layer].delete();
+      fft_pos[layer] = 0;
+      fft_hs[layer] = 0;
+      fft_valid[layer] = 0;
+    end
+    fft_segs_done = fft_segs_pushed;
+    fft_firsts_pushed = fft_firsts;
+    est_q.delete();
+    est_pos = 0;
+    est_hs = 0;
+    est_valid = 0;
+    est_segs_done = est_segs_pushed;
+    exp_q.delete();
+    beat = 0;
+    in_sweep = 0;
+  endtask
+
+  // inputs must keep moving while the bench has data for them, then every expected symbol must leave
+  task automatic wait_flow(string what, output bit ok);
+    longint limit;
+    ok = 0;
+    input_moved_cyc = cyc;
+    while (fft_segs_done[0] < fft_segs_pushed[0] || fft_segs_done[1] < fft_segs_pushed[1] ||
+           est_segs_done < est_segs_pushed) begin
+      if (cyc - input_moved_cyc > STALL_CYCLES) begin
+        fail($sformatf("%s: nothing taken for %0d cycles with data waiting, fft_ready=%b est_ready=%b, %s, %s, %0d symbols out",
+                       what, cyc - input_moved_cyc, fft_ready, est_ready, fft_place(0), fft_place(1), syms_out));
+        drop_stimulus();
+        return;
+      end
+      @(negedge clk);
+    end
+    limit = cyc + 60000;
+    while (exp_q.size() != 0) begin
+      if (cyc > limit) begin
+        fail($sformatf("%s: %0d symbols never left after the inputs were taken (beat %0d of the next, dm_valid=%b)",
+                       what, exp_q.size(), beat, dm_valid));
+        drop_stimulus();
+        return;
+      end
+      @(negedge clk);
+    end
+    ok = 1;
+  endtask
+
+  // the bench tells a lost symbol from a later one by the first beat
+  task automatic check_first_beats();
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++)
+        if (out_word(NOMINAL, a, 0, 0) == out_word(NOMINAL, b, 0, 0)) begin
+          fail($sformatf("nominal symbols %0d and %0d have the same first output", a, b));
+          finish_run();
+        end
+  endtask
+
+  task automatic burst_end(string what, bit ok, int skipped_before, longint start);
+    $display("%s: %0d symbols out, %0d of the two that may be lost were lost, %0d clk cycles", what, syms_out,
+             syms_skipped - skipped_before, cyc - start);
+    if (!ok) return;
+    check_status(case_status(NOMINAL) | (7'b1 << FFT_FRAMING_BIT) | (7'b1 << LAYER_ALIGN_BIT), what);
+    check_symbol_count(what);
+  endtask
+
+  // symbol 2 of one layer is broken while the FFT moves both layers together; symbols 3 and 4 may be lost
+  task automatic lockstep_burst(int layer, int kind, int ready_pct);
+    string what = $sformatf("layer %0d symbol 2 %s, demapper ready %0d%%", layer, burst_name[kind], ready_pct);
+    int skipped = syms_skipped;
+    longint start = cyc;
+    bit ok;
+    init();
+    dm_mode = ready_pct < 100 ? DM_RANDOM : DM_ALWAYS;
+    dm_ready_pct = ready_pct;
+    configure(NOMINAL, 0);
+    send_load(NOMINAL, 0);
+    fft_lockstep = 1;
+    for (int m = 0; m < 11; m++) begin
+      int number;
+      number = take_number();
+      for (int l = 0; l < 2; l++) begin
+        if (l != layer || m != 2) begin
+          push_part(l, m, number, 0, SC, 1);
+        end else if (kind == NO_FIRST) begin
+          push_part(l, m, number, 0, SC, 0);
+        end else if (kind == EXTRA_FIRST) begin
+          push_part(l, m, number, 0, 1200, 1);
+          push_part(l, m, number, 1200, SC - 1200, 1);
+        end else begin
+          push_part(l, m, number, 0, 2000, 1);
+          push_part(l, m, number, 2000, SC - 2000, 0, 1);
+        end
+      end
+      if (m != 2) expect_symbol(NOMINAL, m % 4, 0, m == 3 || m == 4);
+    end
+    wait_flow(what, ok);
+    burst_end(what, ok, skipped, start);
+  endtask
+
+  task automatic test_realign_burst(int kind);
+    need_case(NOMINAL);
+    check_first_beats();
+    for (int layer = 1; layer >= 0; layer--) begin
+      lockstep_burst(layer, kind, 100);
+      lockstep_burst(layer, kind, 70);
+    end
+  endtask
+
+  // One layer loses symbols 1 to lost, without a first flag. Each layer moves on its own, with pauses,
+  // but never offers a subcarrier more than one symbol ahead of the one the other layer offers next.
+  task automatic lost_burst(int layer, int lost, int ready_pct);
+    string what = $sformatf("layer %0d loses %0d symbols, demapper ready %0d%%", layer, lost, ready_pct);
+    int skipped = syms_skipped;
+    longint start = cyc;
+    bit ok;
+    init();
+    dm_mode = ready_pct < 100 ? DM_RANDOM : DM_ALWAYS;
+    dm_ready_pct = ready_pct;
+    configure(NOMINAL, 0);
+    send_load(NOMINAL, 0);
+    fft_base = fft_total;
+    fft_skew = SC;
+    fft_gap_pct = 10;
+    for (int m = 0; m < lost + 5; m++) begin
+      int number;
+      number = take_number();
+      for (int l = 0; l < 2; l++) push_part(l, m, number, 0, SC, l != layer || m == 0 || m > lost);
+      if (m == 0 || m > lost) expect_symbol(NOMINAL, m % 4, 0, m == lost + 1 || m == lost + 2);
+    end
+    wait_flow(what, ok);
+    burst_end(what, ok, skipped, start);
+  endtask
+
+  task automatic test_lost_symbols();
+    int lost = 4;
+    void'($value$plusargs("lost=%d", lost));
+    need_case(NOMINAL);
+    check_first_beats();
+    for (int layer = 1; layer >= 0; layer--) begin
+      lost_burst(layer, lost, 100);
+      lost_burst(layer, lost, 70);
+    end
+  endtask
+
+  // fabric reset at a held commit
+
+  // hclk edges since time zero, so that trials can start where both clocks repeat their phase
+  longint hclk_edges = 0;
+  realtime trial_base = 0;
+
+  always @(posedge hclk) hclk_edges++;
+
+  function automatic int phase_edges();
+    int a = clk_period_ps;
+    int b = int'(hclk_period * 1000.0);
+    while (b != 0) begin
+      int t = a % b;
+      a = b;
+      b = t;
+    end
+    return clk_period_ps / a;
+  endfunction
+
+  function automatic realtime edge_time(int e);
+    return trial_base + e * hclk_period;
+  endfunction
+
+  task automatic wait_until(realtime t);
+    if (t < $realtime) begin
+      fail($sformatf("bench timing missed: %0.3f ns is past", t));
+      finish_run();
+    end
+    #(t - $realtime);
+  endtask
+
+  // The core reset makes the fabric send the old configuration again, and the core answers that
+  // transfer only after the reset, so the commit written during it is held until then. The trial
+  // starts at an hclk edge where both clocks repeat their phase, so the held commit starts at the same
+  // edge, counted from there, in every trial. CHUNK_COUNT can be written at a given edge (the data
+  // phase ends there), and hresetn can fall at a given time.
+  localparam int COMMIT_EDGE = 6, RELEASE_EDGE = 20;
+
+  task automatic held_commit(int cfg_old, int cfg_new, int count_edge, int drop_edge = -1, real drop_offset = 0);
+    init();
+    configure(SWITCH, cfg_old);
+    write_config(SWITCH, cfg_new);
+    @(negedge hclk);
+    while (hclk_edges % phase_edges() != 0) @(negedge hclk);
+    trial_base = $realtime - hclk_period / 2.0;
+
+    core_reset_assert();
+    wait_until(edge_time(COMMIT_EDGE - 2) + 0.5);
+    ahb_write(A_CTRL, 1);
+    wait_until(edge_time(RELEASE_EDGE));
+    core_reset_release();
+
+    if (count_edge >= 0) begin
+      wait_until(edge_time(count_edge - 2) + 0.5);
+      ahb_write(A_COUNT, 32'h0000_1011);
+    end
+    if (drop_edge >= 0) begin
+      wait_until(edge_time(drop_edge) + drop_offset);
+      hresetn = 0;
+      wait_until(edge_time(drop_edge + 6));
+
+      // the first transfer after the release is a write
+      ahb_release_reset = 1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1, A_LOADING, 32'h0012_3456));
+      ahb_ops.push_back(ahb_op(0, A_LOADING));
+      ahb_run();
+      if (ahb_ops[1].rdata !== 32'h0012_3456)
+        fail($sformatf("write in the first cycle after hresetn rose lost: LOADING %h", ahb_ops[1].rdata));
+    end
+    repeat (100) @(negedge hclk);
+  endtask
+
+  // whether the held commit copied a CHUNK_COUNT written at that edge: a count of 17 sets CHUNK_RANGE
+  task automatic commit_copies(int count_edge, int cfg_old, int cfg_new, int load, output bit copied);
+    logic [31:0] st;
+    bit ok;
+    held_commit(cfg_old, cfg_new, count_edge);
+    dm_mode = DM_OFF;
+    push_est(SWITCH, load, 128, 127);
+    push_fft(0, SWITCH, 2, 0, SC, 1, 0, est_loads + 1);
+    push_fft(1, SWITCH, 2, 0, SC, 1, 0, est_loads + 1);
+    wait_flow($sformatf("CHUNK_COUNT written at edge %0d", count_edge), ok);
+    repeat (2600) @(negedge clk);
+    status_settle();
+    ahb_read(A_STATUS, st);
+    copied = st[CHUNK_RANGE_BIT];
+    $display("reset_commit: CHUNK_COUNT written at edge %0d is %0s", count_edge, copied ? "copied" : "not copied");
+  endtask
+
+  task automatic test_reset_commit();
+    int cfg_old, cfg_new, load, low, high, middle, start_edge;
+    bit copied;
+    need_case(SWITCH);
+    cfg_old = int'(plan(SWITCH, 0)[15:8]);
+    cfg_new = int'(plan(SWITCH, 2)[15:8]);
+    load = int'(plan(SWITCH, 2)[23:16]);
+
+    // find the edge at which the held commit starts: a write whose data phase ends before it is copied
+    low = RELEASE_EDGE + 3;
+    high = low + 48;
+    commit_copies(low, cfg_old, cfg_new, load, copied);
+    if (!copied) fail($sformatf("reset_commit: the commit was not held past edge %0d", low));
+    commit_copies(high, cfg_old, cfg_new, load, copied);
+    if (copied) fail($sformatf("reset_commit: the held commit had not started by edge %0d", high));
+    if (errors != 0) finish_run();
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      commit_copies(middle, cfg_old, cfg_new, load, copied);
+      if (copied) low = middle;
+      else high = middle;
+    end
+    start_edge = high;
+    $display("reset_commit: the held commit starts at hclk edge %0d, %0d edges after the core reset was released",
+             start_edge, start_edge - RELEASE_EDGE);
+
+    // hresetn falls 100 ps before and 100 ps after that edge; the core must end with the new configuration
+    for (int after = 0; after < 2; after++) begin
+      string what = $sformatf("hresetn falling 100 ps %0s the edge of a held commit", after ? "after" : "before");
+      bit ok;
+      held_commit(cfg_old, cfg_new, -1, start_edge, after ? 0.1 : -0.1);
+      push_est(SWITCH, load, 128, 127);
+      for (int s = 2; s < 4; s++) begin
+        push_fft(0, SWITCH, s, 0, SC, 1, s, est_loads + 1);
+        push_fft(1, SWITCH, s, 0, SC, 1, s, est_loads + 1);
+        expect_symbol(SWITCH, s);
+      end
+      wait_flow(what, ok);
+      if (ok) check_status(plan_status(plan(SWITCH, 2)[7:0] | plan(SWITCH, 3)[7:0]), what);
+      $display("reset_commit: %s, %0d symbols of the new configuration out", what, syms_out);
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":       test_workload();
@@ -2036,6 +2433,11 @@ module kromeriz_pnc_tb;
       "late_ready":     test_late_ready();
       "slot_release":   test_slot_release();
       "realign":        test_realign();
+      "realign_no_first":    test_realign_burst(NO_FIRST);
+      "realign_extra_first": test_realign_burst(EXTRA_FIRST);
+      "realign_cut_short":   test_realign_burst(CUT_SHORT);
+      "lost_symbols":   test_lost_symbols();
+      "reset_commit":   test_reset_commit();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
