@@ -5,7 +5,7 @@ CONFIG := signoff/kromeriz_pnc.toml
 # extra arguments of the whole sign-off run, such as --record
 SIGNOFF_ARGS ?=
 
-.PHONY: all model cases bench mutants coverage xprop early check-floorplan ci signoff lock
+.PHONY: all model cases bench mutants coverage xprop lanes early check-floorplan ci signoff lock
 
 all: place
 
@@ -32,6 +32,9 @@ coverage:
 xprop:
 	bash tests/xprop/run.sh
 
+lanes:
+	bash tests/lanes/run.sh
+
 # flow stages, build/flow
 include flow/flow.mk
 include scripts/scan.mk
@@ -57,6 +60,7 @@ ci:
 signoff: final
 	@failed=""; \
 	bash tests/xprop/run.sh || failed="$$failed xprop"; \
+	bash tests/lanes/run.sh || failed="$$failed lanes"; \
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed scan-shift"; \
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) check-targets || failed="$$failed targets"; \

@@ -86,9 +86,59 @@ and that an output holds while it is not accepted.
    * - ``stress``
      - full-scale random samples and estimate words
      - 
+   * - ``realign_no_first``, ``realign_extra_first``, ``realign_cut_short``
+     - a framing error in symbol 2 of one layer while the FFT moves both
+       layers together (section Error bursts on one layer)
+     - 
+   * - ``lost_symbols``
+     - four symbols lost on one layer while each layer moves on its own
+       within one symbol of the other
+     - 
+   * - ``reset_commit``
+     - ``hresetn`` falling 100 ps before and after the edge at which a held
+       commit starts (section Fabric reset at a held commit)
+     - 
 
 The macro models in ``sim/`` give a changing value on a disabled read, so no
 run can pass by relying on a macro holding its output.
+
+Sign-off allows twelve runs, so several tests share a run as a
+comma-separated ``+test`` list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (plusargs)
+     - Simulated time
+   * - ``+test=workload``
+     - 50 us
+   * - ``+test=backpressure +seed=1``
+     - 35 us
+   * - ``+test=core_reset``
+     - 110 us
+   * - ``+test=fabric_reset,reset_commit``
+     - 140 us
+   * - ``+test=registers,realign_no_first``
+     - 298 us
+   * - ``+test=estimates``
+     - 93 us
+   * - ``+test=identity,realign_cut_short``
+     - 346 us
+   * - ``+test=saturation,realign_extra_first``
+     - 302 us
+   * - ``+test=saturated_read,lost_symbols``
+     - 254 us
+   * - ``+test=late_ready,slot_release``
+     - 188 us
+   * - ``+test=realign``
+     - 161 us
+   * - ``+test=stress +seed=2``
+     - 28 us
+
+The bench simulates about 70 us a second in sign-off's build, so the longest
+run takes about 5 s against sign-off's 20 s, and all twelve about 29 s. The
+runs with the new tests were timed on the trial repair of section Results on
+this RTL. On the RTL of this commit they stop earlier.
 
 Sweep rate under backpressure
 -----------------------------
@@ -158,6 +208,168 @@ lost. ``backpressure`` then failed with ``output symbol 0 beat 67: ready cycle
 without a beat``, ``stress`` in the same way and ``workload`` on the length of
 a symbol.
 
+Error bursts on one layer
+-------------------------
+
+The interface manual, section FFT ingress, requires that the block keeps
+taking data after framing errors or lost symbols on either layer, from every
+FFT that keeps the layers within one symbol, and that every symbol that both
+layers then deliver complete comes out, except at most the first two. Four
+tests hold the block to this rule. Each scenario starts from its own resets,
+commits the nominal configuration and sends one complete estimate load. Symbol
+m of the scenario then carries the data of nominal symbol m mod 4 and the
+number m modulo 16. Every scenario runs with the error on layer 1 and then on
+layer 0, each with the demapper always ready and ready on a random 70% of
+cycles.
+
+In ``realign_no_first``, ``realign_extra_first`` and ``realign_cut_short`` the
+FFT moves both layers together. It offers subcarrier i of both layers in one
+cycle, and only in a cycle in which ``fft0_ready`` and ``fft1_ready`` are both
+high, so each pair transfers on one edge. Symbols 0 to 10 are sent, all of
+them clean except symbol 2 of one layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Symbol 2 of the broken layer
+   * - ``realign_no_first``
+     - subcarrier 0 comes without ``fftN_first``
+   * - ``realign_extra_first``
+     - a second ``fftN_first`` comes with subcarrier 1,200
+   * - ``realign_cut_short``
+     - the layer stops after 2,000 subcarriers and is idle while the other
+       layer ends the symbol
+
+In ``lost_symbols`` each layer moves on its own and pauses on a random 10% of
+cycles, but a layer never offers a subcarrier more than 3,168 beats ahead of
+the one that the other layer offers next. Every beat counts, with or without a
+first flag. Symbols 0 and 5 to 8 are clean, and one layer sends symbols 1 to 4
+without ``fftN_first``, so they are lost. The plusarg ``+lost=3`` loses three
+symbols instead, which the RTL of this commit survives.
+
+The clean symbols before the error must come out and the broken or lost ones
+must not. Of the clean symbols after the error, the first two may be missing
+and the rest must come out, in order and bit-exact as in every run. The bench
+tells a missing symbol from the next one by the first beat, and checks at the
+start that the four nominal symbols differ there. The ingress must not leave the FFT waiting
+with data for more than 20,024 cycles, the two symbol periods after which a
+slot is needed again. The longest legitimate wait is one sweep, about 9,100
+cycles with one lane and the demapper ready on 70% of cycles. ``STATUS`` must
+then read exactly ``FFT_FRAMING`` and ``LAYER_ALIGN``, because the broken
+layer makes a framing error and the other layer's symbols at the error are
+discarded, and ``SYMBOL_COUNT`` must equal the symbols that came out. A
+scenario that stalls is reported and dropped, and the next one starts from
+its own resets, so every scenario shows in one run.
+
+Fabric reset at a held commit
+-----------------------------
+
+The interface manual, section Resets, requires that a commit cut by a reset of
+either side completes or is repeated, and that the core never takes a mix of
+two configurations. ``hresetn`` may fall between ``hclk`` edges, and the
+fabric reset takes effect two ``hclk`` edges after it falls. A commit that is
+due to start at an edge therefore still starts there when ``hresetn`` falls
+100 ps before that edge, and then completes.
+
+``reset_commit`` holds a commit at a known edge. It commits the first
+configuration of the switch case, writes the second into the configuration
+registers, asserts ``rst_n`` and writes ``CTRL.COMMIT`` in a data phase that
+ends at ``hclk`` edge 6 of the trial. The fabric is sending the first
+configuration again for the core reset, and the core answers only after the
+reset, which is released after edge 20, so the commit is held. Each trial
+starts at an ``hclk`` edge at which both clocks repeat their phase (every 889
+``hclk`` cycles at the nominal periods), so the held commit starts at the same
+edge in every trial.
+
+The bench finds that edge from the ports. A commit copies the registers as
+they are when it starts, so a trial writes ``CHUNK_COUNT`` with a count of 17
+at a chosen edge, then sends a load and a symbol and reads
+``STATUS.CHUNK_RANGE``. The count is copied only if its data phase ends before
+the start, and a bisection between edges 23 and 71 finds the first edge at
+which it is not. On this RTL that is edge 29, nine edges after the core
+reset is released.
+
+Two trials follow, with ``hresetn`` falling 100 ps before and 100 ps after
+that edge and rising six edges later. The first transfer after the release
+writes ``LOADING``, and the next one must read it back (``fabric_reset``
+makes the same check in mid-traffic). Then the second configuration's load
+and symbols 2 and 3 of the switch case are sent. Both symbols must come out
+bit-exact, which holds only if the core has every field of the second
+configuration, and ``STATUS`` must show no event. The bench reads no register
+inside the design, because sign-off's bench rules forbid it and the
+gate-level runs would not find it. RTL simulation cannot show a split load of
+the holding registers, so the test cannot catch a mix that timing alone
+causes.
+
+Two lanes
+---------
+
+Sign-off's bench runs the design's default of one lane, and the bench cannot
+override the parameter. ``tests/lanes/run.sh`` (``make lanes``) elaborates the
+RTL with ``LANES`` = 2 through yosys's ``read_slang`` into a netlist, builds
+the bench against it with its own ``LANES`` at 2, and runs ``workload`` and
+the five tests above, each alone. It fails when a test fails, when yosys or
+Verilator is missing, or when the netlist does not have two lanes.
+``LANES_RTL`` names another RTL folder. The bench's tests form one very long
+function that the C++ compiler takes many minutes to optimize, so the script
+builds without optimization. The build takes about 90 s and the runs about
+80 s.
+
+Results on this RTL
+-------------------
+
+On the RTL of this commit the new tests fail at both lane settings, and
+``workload`` passes at two lanes with ``FIGURE sweep_cycles 3168``. Every
+scenario of the realignment tests stalls after symbols 0 and 1 have left,
+with ``fft0_ready`` low and ``fft1_ready`` high:
+
+.. code-block:: text
+
+   BENCH FAIL at 36045.888 ns: layer 1 symbol 2 without a first flag,
+   demapper ready 100%: nothing taken for 20025 cycles with data waiting,
+   fft_ready=10 est_ready=1, layer 0 at symbol 4 subcarrier 0, layer 1 at
+   symbol 4 subcarrier 0, 2 symbols out
+
+With the error on layer 0 the FFT waits at symbol 5 in the same way. Every
+scenario of ``lost_symbols`` stalls when the layer without errors reaches
+symbol 3, because the other layer may not run more than a symbol ahead:
+
+.. code-block:: text
+
+   BENCH FAIL at 31077.267 ns: layer 1 loses 4 symbols, demapper ready 100%:
+   nothing taken for 20025 cycles with data waiting, fft_ready=10
+   est_ready=1, layer 0 at symbol 3 subcarrier 0, layer 1 at symbol 4
+   subcarrier 1, 1 symbols out
+
+With ``+lost=3`` all four scenarios pass, each with symbols 0 and 4 to 7
+out. In ``reset_commit`` the trial with ``hresetn`` falling 100 ps before the
+edge fails. The commit does not start, and the fabric reset clears it
+together with the record of the last commit, so nothing is sent again and
+the core, which lost its configuration in the core reset, is left without
+one:
+
+.. code-block:: text
+
+   BENCH FAIL at 73706.595 ns: hresetn falling 100 ps before the edge of a
+   held commit: nothing taken for 20025 cycles with data waiting,
+   fft_ready=00 est_ready=0, layer 0 at symbol 2 subcarrier 0, layer 1 at
+   symbol 2 subcarrier 0, 0 symbols out
+
+The trial with ``hresetn`` falling 100 ps after the edge passes. Sign-off's
+bench check therefore fails the five runs that hold the new tests, and the
+other seven pass.
+
+The tests were also run on a copy of the RTL with a trial repair, in which a
+layer's stale symbol leaves its slot free and is discarded by the next start
+there, and in which the fabric reset passes through two ``hclk`` flops. Every
+run passed at both lane settings. The realignment tests lost one or two
+symbols after the error, and ``lost_symbols`` lost none. The same copy with
+a joint start at a stale slot that discards layer 1 failed every scenario of
+``realign_no_first`` with ``8 symbols never left after the inputs were
+taken``, which shows the output check. Coverage and mutants were not measured
+again with the new tests.
+
 Other checks of the project
 ---------------------------
 
@@ -170,6 +382,10 @@ Other checks of the project
    * - four-state reset
      - ``make xprop``
      - no control output is unknown after reset in Icarus
+   * - two lanes
+     - ``make lanes``
+     - ``workload`` and the tests of error bursts and the held commit pass
+       at ``LANES`` = 2 (section Two lanes)
    * - scan shift
      - ``make scan-shift``
      - every chain traced and shifted intact at 100 MHz
