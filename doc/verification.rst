@@ -176,7 +176,8 @@ Other checks of the project
    * - floorplan and scan targets
      - ``scripts/check_floorplan.py``
      - utilization, outline, keep-outs, pin sides and order, macro
-       orientation, chains, routing layers
+       orientation, chains, routing layers, no signal wire or via on M8 or
+       M9
    * - SLVT share, signal layers
      - ``make check-targets``
      - SLVT at most 32% of cells, signal wires, vias and pins on M2 to M7
@@ -213,6 +214,17 @@ swapped to their SLVT twins and an M8 shape added to the ``dm_valid`` pin. It
 failed both items, with an SLVT share of 56.00% against 32% and one signal
 shape on M8/M9 (``dm_valid pin M8``), and ended with ``TARGETS FAIL``. The
 unbroken database passes.
+
+The floorplan check decodes each signal net's wire, as the target check
+does, and counts its segments and vias on M8 and M9. It was run on copies
+from ``tests/bad/wire_on_m8.py``, which gives net ``dm_valid`` a 10 um
+segment on M8. On the placed database of the release 1.1 rebuild it failed
+with ``signal shapes on M8/M9  1  FAIL  1 routed signal nets, on
+dm_valid``, where the former count, which never read a wire, gave 0 and
+passed. On release 1.1's final database it failed likewise, with 65,585
+routed signal nets. The unbroken placed database passes with no signal net
+routed yet, and the final database with none of its 65,585 routed signal
+nets on M8 or M9.
 
 The views check was run on copies of the route-3 views, each damaged in one
 way by ``tests/bad/damage_views.py``, and stopped on every one. A dropped FF

@@ -13,6 +13,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_targets import wire_layers  # noqa: E402
+
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 RESULTS = os.path.join(ROOT, "build/flow/results/asap7/kromeriz_pnc/base")
 TOLERANCE_PCT = 1.0
@@ -342,16 +345,23 @@ def run(args):
     # layers
     low, high = config["MIN_ROUTING_LAYER"], config["MAX_ROUTING_LAYER"]
     check.figure("signal routing layers", f"{low}-{high}", (low, high) == ("M2", "M7"))
-    signal_high = 0
+    routed, signal_high, high_nets = 0, 0, []
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
             continue
         wire = net.getWire()
-        if wire is not None:
-            for shape in wire.getGeometry(False) if hasattr(wire, "getGeometry") else []:
-                if shape.getTechLayer().getName() in ("M8", "M9"):
-                    signal_high += 1
-    check.figure("signal shapes on M8/M9", signal_high, signal_high == 0)
+        if wire is None:
+            continue
+        routed += 1
+        wires, vias = wire_layers(wire, odb.dbWireDecoder)
+        count = sum(found for layer, found in wires.items() if layer in ("M8", "M9"))
+        count += sum(found for cut, found in vias.items() if {"M8", "M9"} & set(cut.split("-")))
+        if count:
+            signal_high += count
+            high_nets.append(net.getName())
+    check.figure("signal shapes on M8/M9", signal_high, signal_high == 0,
+                 (f"{routed} routed signal nets" if routed else "no signal net routed yet")
+                 + (", on " + " ".join(high_nets[:3]) if high_nets else ""))
     supply_layers = set()
     top_straps = set()
     for net in block.getNets():
