@@ -58,6 +58,7 @@ signoff: final
 	@failed=""; \
 	bash tests/xprop/run.sh || failed="$$failed xprop"; \
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) shift-clocks SHIFT_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed shift-clocks"; \
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) check-targets || failed="$$failed targets"; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/kromeriz_pnc || failed="$$failed signoff"; \

@@ -149,10 +149,9 @@ nearest the mean, which with the derates of the specification are 368.8 and
 318.2 ps for ``clk`` at SS, 239.1 and 207.5 ps at FF, 194.0 and 167.5 ps for
 ``hclk`` at SS and 118.6 and 102.8 ps at FF.
 
-In shift mode the timer passes no clock edge through a clock gate whose test
-enable is held high, so the insertion delay of ``clk`` is measured there over
-the 5,947 registers outside the gated branches: 338.1 ps at SS and 221.0 ps at
-FF. ``hclk`` is the same in both modes.
+The shift constraints leave ``scan_en`` free, so every clock gate passes the
+clock in shift mode as well, and both clocks have the same insertion delays
+in the two modes, over the same 8,622 and 915 registers.
 
 Resets
 ------
@@ -322,9 +321,9 @@ open:
   towards 10 ps and takes it to 6.4 ps (route-10 sign-off, at
   ``u_buf_l0_s0_odd.u_macro/wd_in[3]``): its repair counts that end and
   ``u_ingress0.sample_valid`` as repaired without buffering them (run
-  eco-5); its port paths keep at least 6.7 ps of hold at FF in func mode
-  and 4.4 ps in shift mode, on the FFT inputs (run route-10, views). That
-  database is release 1.1.
+  eco-5); its port paths keep at least 6.7 ps of hold at FF in both modes,
+  on the FFT inputs (runs route-10, views, and shift-clocks, where the shift
+  budgets first count from every register). That database is release 1.1.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
   compare points rest on 64 random runs of 20,000 cycles rather than on a

@@ -734,9 +734,11 @@ take ``scan_en`` as their test enable. Hold is repaired once more with
 ``test_mode`` high, after the tree and after global routing, so that the scan
 port gates and the reset bypass are repaired in the flow. Slew is repaired to
 80% of the Liberty limit on every net, ``scan_en`` and ``test_mode`` included,
-which leaves room for the step from estimated to routed wires. The flow's SDC leaves ``scan_en`` free,
-because OpenSTA passes no edge through an ASAP7 clock gate whose test enable
-is held high, and the sign-off modes hold it by case analysis.
+which leaves room for the step from estimated to routed wires. The flow's SDC and
+sign-off's shift mode leave ``scan_en`` free, because OpenSTA passes no rising
+edge through an ASAP7 clock gate whose test enable is held high, and the
+registers behind the gate would then have no clock. Func mode holds
+``scan_en`` low by case analysis.
 
 Clock skew
 ~~~~~~~~~~

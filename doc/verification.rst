@@ -178,6 +178,11 @@ Other checks of the project
      - utilization, outline, keep-outs, pin sides and order, macro
        orientation, chains, routing layers, no signal wire or via on M8 or
        M9
+   * - clocks in shift mode
+     - ``make shift-clocks``
+     - the active edge of ``clk`` or ``hclk`` reaches every register, clock
+       gate and macro on its tree at SS with the shift constraints, and
+       every name in the constraints matches
    * - SLVT share, signal layers
      - ``make check-targets``
      - SLVT at most 32% of cells, signal wires, vias and pins on M2 to M7
@@ -225,6 +230,14 @@ passed. On release 1.1's final database it failed likewise, with 65,585
 routed signal nets. The unbroken placed database passes with no signal net
 routed yet, and the final database with none of its 65,585 routed signal
 nets on M8 or M9.
+
+The shift-mode clock check was run on release 1.1's final database with
+the former shift constraints, which held ``scan_en`` high. It failed with
+``shift clocks: 2675 sinks without their clock``, every one of them a
+register behind a clock gate. A copy of the committed constraints that
+names a port ``test_enable`` failed on ``[WARNING STA-0366] port
+'test_enable' not found``. The committed constraints pass (run
+shift-clocks).
 
 The views check was run on copies of the route-3 views, each damaged in one
 way by ``tests/bad/damage_views.py``, and stopped on every one. A dropped FF

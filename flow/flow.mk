@@ -23,7 +23,8 @@ PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
 FLOW_STAGE = python3 $(FLOW_ROOT)/scripts/flow_stage.py --work $(FLOW_WORK) \
 	--config $(FLOW_SOURCE)/config.mk --setting "$(FLOW_RTL) $(FLOW_HOME)"
 
-.PHONY: synth floorplan place cts grt route eco final layout-pictures flow-ci flow-checks flow-units flow-report print-placed-odb
+.PHONY: synth floorplan place cts grt route eco final layout-pictures flow-ci flow-checks flow-units flow-report print-placed-odb \
+	shift-clocks
 
 synth:
 	$(FLOW_STAGE) yosys \
@@ -91,6 +92,16 @@ endef
 
 flow-checks:
 	$(FLOW_CHECKS)
+
+SHIFT_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SHIFT_SDC ?= $(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc
+
+# every sink of both trees clocked in shift mode at SS, and every name of
+# the constraints matched
+shift-clocks:
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/shift_clocks.tcl RUN_LOG_NAME_STEM=shift_clocks \
+		CORNERS=slow PNC_ODB=$(abspath $(SHIFT_ODB)) PNC_SDC_FILE=$(abspath $(SHIFT_SDC))
+	python3 $(FLOW_ROOT)/scripts/check_sta_log.py $(FLOW_LOGS)/shift_clocks.log
 
 flow-ci: place
 	$(FLOW_CHECKS)

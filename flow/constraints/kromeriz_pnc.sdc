@@ -30,8 +30,12 @@ if {$SIGNOFF_MODE eq "func"} {
     # test_mode is tied low in the application
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$SIGNOFF_MODE eq "shift"} {
-    # shift mode: every scan flop takes SI and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
+    # shift mode
+    # scan_en is left free, as in the flow's own mode, so that its paths to
+    # the SE pins and the clock gates' test enables are timed. Held high, it
+    # would hold every clock gate's test enable high, and OpenSTA passes no
+    # clock edge through such a gate, which leaves the registers behind it
+    # without a clock.
     # test_mode is held high by the tester for the whole test
     set_case_analysis 1 [get_ports test_mode]
 } else {
@@ -117,7 +121,7 @@ if {$SIGNOFF_MODE ne "func"} {
     set_input_delay {*}$core -max 2000 [get_ports {scan_en test_mode}]
     set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 }
-if {$SIGNOFF_MODE eq "flow"} {
+if {$SIGNOFF_MODE ne "func"} {
     # scan_en reaches both clock domains. It is held still around capture
     # and changes only at the shift clock, so its paths are bounded to the
     # shift period less the port budget instead of meeting the core period

@@ -14,13 +14,9 @@ read_sdc $::env(PNC_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# Registers behind a clock gate whose test enable is held high get no clock
-# in OpenSTA, so shift mode is read for its constraints only.
-if {$mode ne "shift"} {
-    puts "constraints: checking"
-    check_setup -verbose
-    report_checks -unconstrained -path_delay max -group_path_count 5 -format end
-}
+puts "constraints: checking"
+check_setup -verbose
+report_checks -unconstrained -path_delay max -group_path_count 5 -format end
 puts "constraints: done"
 
 if {$mode ne "flow"} {

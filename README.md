@@ -17,7 +17,7 @@ project's own floorplan, grid, scan, clock-tree and repair hooks.
 | Core clock, SS with OCV | 889 ps | +22.1 ps setup, routed, sign-off | route-10 |
 | Fabric clock, SS with OCV | 2.5 ns | met, routed (the worst path is on `clk`) | route-10 |
 | Hold, every corner | 0 ps | +6.4 ps at FF, +17.7 ps at SS, +12.2 ps at TT | route-10 |
-| Shift mode | 10 ns, 2 ns port budgets | setup +611 ps, hold +6.4 ps at FF | route-10 |
+| Shift mode | 10 ns, 2 ns port budgets | every one of the 8,622 `clk` registers clocked; setup +611.3 ps at SS, hold +6.4 ps at FF (OpenRCX, not sign-off) | shift-clocks |
 | Ready-to-enable path, SS, no exception | 0 ps | +141.5 ps worst of 171 ends, far banks +158.4 ps (`u_buf_l0_s0_even`) and +150.9 ps (`u_buf_l1_s1_odd`) | route-10 |
 | Sweep cycles x lanes | at most 6,336 | 6,336 x 1 = 6,336 | route-10 sign-off, bench |
 | Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6% (run backpressure, seed 1), every subcarrier once and in order, on the RTL and the final netlist | route-10 sign-off, bench and gatesim |
@@ -52,6 +52,12 @@ signoff/kromeriz_pnc.toml --release`. Release 1.0 was route-6's. Signed off:
 function, timing in the func and shift modes at SS, TT and FF, clocks,
 electrical limits, crossings, constraints, size, placement, macros, grid,
 routing, DRC, LVS, IR drop, power and the goals.
+
+The shift constraints now leave `scan_en` free, because held high it left
+the 2,675 registers behind the clock gates without a clock. Sign-off has not
+been run with them. On release 1.1's database, with the views' extraction,
+every register is clocked in shift mode and no path misses setup or hold
+(run shift-clocks).
 
 Release 1.2 (the `SATURATED` register at offset 0x018, made as a functional
 ECO on release 1.1's final database, with its own sign-off configuration
@@ -112,8 +118,9 @@ database and the floorplan check.
 | `make check-targets` | own checks of SLVT share and signal layers |
 | `make clock-groups` | clock arrival and skew by tree group, per clock and corner |
 | `make ready-path` | the ready-to-enable path at SS with no exception |
+| `make shift-clocks` | every register, clock gate and macro on both trees clocked in shift mode at SS, and every name of the constraints matched (`SHIFT_ODB`, `SHIFT_SDC`) |
 | `make early` | early sign-off on the placed database |
-| `make signoff` | GDS, then the own checks (four-state reset, scan shift, floorplan, targets), the whole sign-off run and the ready-path check on sign-off's SS parasitics; every step runs, failures are listed at the end |
+| `make signoff` | GDS, then the own checks (four-state reset, scan shift, shift-mode clocks, floorplan, targets), the whole sign-off run and the ready-path check on sign-off's SS parasitics; every step runs, failures are listed at the end |
 | `make eco-src` | copy of the project in `build/eco/src` with every `eco/*.patch` applied, and its `build/eco/design.json` |
 | `make views`, `make views-check` | hand-off views of the final database in `build/views` (GDS, abstract LEF, netlist, pin order, timing models and SPEF at SS and FF, SDC of both modes), and their read-back, which holds every port's slack within 1 ps of the database's |
 | `make eco-signoff` | release 1.2: builds release 1.1's database where missing, synthesizes the patched copy, copies the changed cones into release 1.1's final database (`eco-change`), repairs and routes the changed nets with every other net held (`eco-layout`), then the own checks and `signoff run signoff/kromeriz_pnc_eco.toml` |
