@@ -280,16 +280,34 @@ The models hold the func mode only, so ``scan_en`` and ``test_mode`` are
 constant in them and the scan ports carry no arc. Shift-mode timing at the
 top needs the netlist with its parasitics and the shift constraints.
 
-The models are optimistic at the ports. Against the block's own timing on
-its database, they gave each port group up to 45 ps more setup slack, and
-4 to 25 ps more hold slack on the inputs, at SS and FF (route-6, func mode).
-The one exception is setup on the AHB-Lite outputs at FF, where the model has
-1.2 ps less slack. On the outputs the minimum clock-to-output is longer than
-the database's, by up to 185 ps at FF and 368 ps at SS on the AHB-Lite
-outputs. The top must not
-rely on the models for hold at the block's outputs. It should time the ports
-with the netlist and the parasitics, which agree with the database within
-0.1 ps in both modes.
+``write_timing_model`` times the block without its derates, and it writes
+one clock-to-output arc from the latest arrival, which hold at an output
+reads as well. Its models of release 1.1 gave the ports more slack than the
+block's own timing on its database, at SS by up to 53.0 ps of setup and
+401.6 ps of hold on the AHB-Lite outputs, 45.2 ps of setup on the AHB-Lite
+inputs and 327.7 ps at ``rst_n`` (run views-fit). Each model is therefore
+fitted at a small top with the func constraints. The arcs of every port move
+by what the port's worst slack through the unfitted model exceeds the
+database's, plus 0.05 ps, and a clocked output gets a second, earlier arc
+for hold. Because OpenSTA gives two arcs of the same pins and type one
+model, and disables an arc without a condition beside one with a condition,
+the two arcs carry the conditions ``hclk | !hclk`` and ``!hclk | hclk``
+(``clk`` for the core outputs), which always hold.
+
+The fitted arcs carry the block's derates, so the top must not derate the
+model again:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells kromeriz_pnc_ss/kromeriz_pnc]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells kromeriz_pnc_ss/kromeriz_pnc]
+
+Timed so, no port has more setup or hold slack through a model than on the
+database, and none has more than 0.1 ps less. The fit holds for the budgets,
+loads and driving cells of the hand-off constraints. A top that drives or
+loads the ports otherwise, or that needs every path rather than the worst of
+each port, should time the ports with the netlist and the parasitics, which
+agree with the database within 0.1 ps in both modes.
 
 The hand-off constraints need no file beside them. Each input delay is the
 budget plus the insertion delay of the register nearest the mean, and each

@@ -199,9 +199,11 @@ Other checks of the project
      - every view present, the GDS as large as the abstract, every signal
        pin on the south edge and clear of the obstructions in the pin order
        file's order, both models linked in a top, as many drivers without
-       parasitics on the netlist as on the database, and the netlist with
-       its SPEF and the hand-off SDC within 1 ps of the database's port
-       slack with the project SDC, in both modes at SS and FF
+       parasitics on the netlist as on the database, the netlist with its
+       SPEF and the hand-off SDC within 1 ps of the database's port slack
+       with the project SDC, in both modes at SS and FF, and no port with
+       more setup or hold slack through a timing model than on the
+       database, to a hundredth of a picosecond
    * - untouched wiring after the ECO stage
      - ``make eco-wire-check`` (run by the ECO stage)
      - the wire and special-wire shapes of every net that the ECO did not
@@ -249,6 +251,12 @@ With 34,845 of the 69,690 nets dropped from the SS SPEF, which the reader
 takes without an error, the check reported ``unannotated and partly
 annotated drivers 35116 0 on the netlist, 271 0 on the database``. The
 undamaged views pass.
+
+The model comparison was run on views of release 1.1 whose timing models
+the former ``write_model.tcl`` wrote, before they were fitted. It failed at
+both corners, with ``more slack through the model at 457 port figures, up
+to 611.26 ps (hrdata[8] hold, ...)`` at SS and up to 324.75 ps at FF. The
+fitted models pass (run views-fit).
 
 Port-register arrival is held by sign-off's clocks check alone. The clock
 arrival of every tree group, which ``make clock-groups`` reports, is a figure

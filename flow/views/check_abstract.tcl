@@ -96,32 +96,15 @@ if {$order ne $expected} {
 }
 
 # small top, one instance from the abstract and the model
-set widths {}
-foreach pin $signals {
-    lassign $pin name x direction
-    if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
-        set msb [expr {[dict exists $widths $base] ? [lindex [dict get $widths $base] 1] : 0}]
-        dict set widths $base [list $direction [expr {max($bit, $msb)}]]
-    } else {
-        dict set widths $name [list $direction -1]
-    }
-}
-set top $work/check/kromeriz_pnc_top_$tag.v
-set out [open $top w]
-puts $out "module kromeriz_pnc_top ([join [dict keys $widths] {, }]);"
-dict for {name figures} $widths {
-    lassign $figures direction msb
-    puts $out "  $direction [expr {$msb >= 0 ? "\[$msb:0\] " : ""}]$name;"
-}
-puts $out "  kromeriz_pnc u_pnc ([join [lmap name [dict keys $widths] {string cat .$name ($name)}] {, }]);"
-puts $out "endmodule"
-close $out
-read_verilog $top
-link_design kromeriz_pnc_top
+source $::env(PNC_FLOW_DIR)/views/port_timing.tcl
+model_top $work/check/kromeriz_pnc_top_$tag.v
 read_sdc $views/kromeriz_pnc_func_$tag.sdc
+# The model's arcs carry the block's derates, so they are not derated again.
+set model_cell [get_lib_cells kromeriz_pnc_$tag/kromeriz_pnc]
+set_timing_derate -cell_delay -early 1.0 $model_cell
+set_timing_derate -cell_delay -late 1.0 $model_cell
 
 # ports through the model, beside the database's figures
-source $::env(PNC_FLOW_DIR)/views/port_timing.tcl
 set table $work/check/ports_model_func_$tag.txt
 port_table $table model
 set database [read_port_table $work/ports_database_func_$tag.txt]
@@ -138,6 +121,37 @@ dict for {group figures} $database {
     puts $out [format "  %-18s setup %8s %8s %-8s hold %8s %8s %s" {*}$row]
 }
 close $out
+
+# no port with more slack through the model than on the database
+# Figures are kept to a hundredth of a picosecond, so any optimism shows. A
+# model may be pessimistic.
+port_slacks $work/check/port_slacks_model_func_$tag.txt
+set database [read_port_slacks $work/port_slacks_database_func_$tag.txt]
+set model [read_port_slacks $work/check/port_slacks_model_func_$tag.txt]
+set optimistic {}
+set out [open $work/check/model_ports_func_$tag.txt w]
+puts $out "ports through the $corner timing model, func mode: worst slack in ps, database against model, more slack through the model marked"
+dict for {port figures} $database {
+    set row [list $port]
+    foreach figure $figures other [dict get $model $port] side {setup hold} {
+        set difference [expr {$figure eq "-" || $other eq "-" ? "" : [format %+.2f [expr {$other - $figure}]]}]
+        if {($figure eq "-") != ($other eq "-")} {
+            lappend failed "$port constrained in one view only"
+        } elseif {$difference ne "" && $difference > 0} {
+            lappend optimistic [list $difference "$port $side"]
+            append difference " optimistic"
+        }
+        lappend row $figure $other $difference
+    }
+    puts $out [format "  %-16s setup %9s %9s %-17s hold %9s %9s %s" {*}$row]
+}
+close $out
+set optimistic [lsort -real -decreasing -index 0 $optimistic]
+puts "views-check: [llength $optimistic] port figures with more slack through the $corner model than on the database"
+if {[llength $optimistic]} {
+    lappend failed "more slack through the model at [llength $optimistic] port figures, up to [lindex $optimistic 0 0] ps\
+        ([join [lmap item [lrange $optimistic 0 2] {lindex $item 1}] {, }])"
+}
 
 if {[llength $failed]} {
     error "views-check: [join $failed {, }]"

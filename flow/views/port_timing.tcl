@@ -52,6 +52,68 @@ proc port_table {path label} {
     close $out
 }
 
+# worst setup and hold slack of each port, in ps to a hundredth
+proc port_slacks {path} {
+    set out [open $path w]
+    foreach {side ports} [list -from [all_inputs -no_clocks] -to [all_outputs]] {
+        foreach port $ports {
+            set figures {}
+            foreach delay {max min} {
+                set worst ""
+                foreach path [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} { set worst $slack }
+                }
+                lappend figures [expr {$worst eq "" ? "-" : [format %.2f $worst]}]
+            }
+            puts $out [join [list [get_full_name $port] {*}$figures] "\t"]
+        }
+    }
+    close $out
+}
+
+proc read_port_slacks {path} {
+    set table {}
+    set file [open $path]
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign [split $line "\t"] port setup hold
+        dict set table $port [list $setup $hold]
+    }
+    close $file
+    return $table
+}
+
+# a top of one kromeriz_pnc instance, its ports from the abstract's pins
+proc model_top {path} {
+    set master [[ord::get_db] findMaster kromeriz_pnc]
+    if {$master eq "NULL"} {
+        error "port_timing: the LEF holds no kromeriz_pnc"
+    }
+    set widths {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set name [$mterm getName]
+        set direction [string tolower [$mterm getIoType]]
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+            set msb [expr {[dict exists $widths $base] ? [lindex [dict get $widths $base] 1] : 0}]
+            dict set widths $base [list $direction [expr {max($bit, $msb)}]]
+        } else {
+            dict set widths $name [list $direction -1]
+        }
+    }
+    set out [open $path w]
+    puts $out "module kromeriz_pnc_top ([join [dict keys $widths] {, }]);"
+    dict for {name figures} $widths {
+        lassign $figures direction msb
+        puts $out "  $direction [expr {$msb >= 0 ? "\[$msb:0\] " : ""}]$name;"
+    }
+    puts $out "  kromeriz_pnc u_pnc ([join [lmap name [dict keys $widths] {string cat .$name ($name)}] {, }]);"
+    puts $out "endmodule"
+    close $out
+    read_verilog $path
+    link_design kromeriz_pnc_top
+}
+
 proc read_port_table {path} {
     set table {}
     set file [open $path]

@@ -16,7 +16,8 @@ VIEWS_RUN = $(FLOW_ORFS) run PNC_ODB=$(VIEWS_ODB) PNC_VIEWS=$(VIEWS_DIR) PNC_VIE
 
 # Every corner gets sessions of its own: with two corners loaded, the fast
 # model takes the slow clock-to-output. Parasitics come first, then the
-# hand-off constraints of both modes, then the timing model from the func ones.
+# hand-off constraints of both modes, then the timing model from the func
+# ones, which is fitted at a small top to the database's slack at each port.
 define VIEWS_CORNER
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_views.tcl RUN_LOG_NAME_STEM=views_$(1) \
 		CORNERS=$(2) PNC_VIEW_TAG=$(1)
@@ -25,6 +26,8 @@ define VIEWS_CORNER
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_shift_$(1) \
 		CORNERS=$(2) PNC_VIEW_TAG=$(1) PNC_MODE=shift
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/write_model.tcl RUN_LOG_NAME_STEM=views_model_$(1) \
+		CORNERS=$(2) PNC_VIEW_TAG=$(1)
+	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/fit_model.tcl RUN_LOG_NAME_STEM=views_fit_$(1) \
 		CORNERS=$(2) PNC_VIEW_TAG=$(1)
 endef
 
@@ -40,7 +43,8 @@ views: final
 		test -s $(VIEWS_DIR)/$$view || { echo "views: missing $$view"; exit 1; }; done
 	@echo "views: $(words $(VIEWS_FILES)) views in $(VIEWS_DIR)"
 
-# read-back of every view, and the ports against their budgets at SS and FF
+# read-back of every view, and the ports against their budgets at SS and FF;
+# a model must show no port with more slack than the database
 define VIEWS_CHECK_CORNER
 	$(VIEWS_RUN) RUN_SCRIPT=$(VIEWS_SCRIPTS)/check_abstract.tcl RUN_LOG_NAME_STEM=views_check_abstract_$(1) \
 		CORNERS=$(2) PNC_VIEW_TAG=$(1)

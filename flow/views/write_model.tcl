@@ -12,4 +12,5 @@ read_spef $views/kromeriz_pnc_$tag.spef
 read_sdc $::env(PNC_VIEWS_WORK)/kromeriz_pnc_model_$tag.sdc
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name kromeriz_pnc_$tag $views/kromeriz_pnc_$tag.lib
+# The model is fitted to the database's port slack in a session of its own.
+write_timing_model -library_name kromeriz_pnc_$tag $::env(PNC_VIEWS_WORK)/kromeriz_pnc_${tag}_unfitted.lib

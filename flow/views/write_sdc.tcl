@@ -18,6 +18,9 @@ set_propagated_clock [all_clocks]
 # port slack on the database, for the read-back to compare
 source $::env(PNC_FLOW_DIR)/views/port_timing.tcl
 port_table $::env(PNC_VIEWS_WORK)/ports_database_${mode}_$tag.txt database
+if {$mode eq "func"} {
+    port_slacks $::env(PNC_VIEWS_WORK)/port_slacks_database_func_$tag.txt
+}
 set file [open $::env(PNC_VIEWS_WORK)/drivers_database_$tag.txt w]
 puts $file [unannotated_drivers]
 close $file

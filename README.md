@@ -122,7 +122,7 @@ database and the floorplan check.
 | `make early` | early sign-off on the placed database |
 | `make signoff` | GDS, then the own checks (four-state reset, scan shift, shift-mode clocks, floorplan, targets), the whole sign-off run and the ready-path check on sign-off's SS parasitics; every step runs, failures are listed at the end |
 | `make eco-src` | copy of the project in `build/eco/src` with every `eco/*.patch` applied, and its `build/eco/design.json` |
-| `make views`, `make views-check` | hand-off views of the final database in `build/views` (GDS, abstract LEF, netlist, pin order, timing models and SPEF at SS and FF, SDC of both modes), and their read-back, which holds every port's slack within 1 ps of the database's |
+| `make views`, `make views-check` | hand-off views of the final database in `build/views` (GDS, abstract LEF, netlist, pin order, timing models and SPEF at SS and FF, SDC of both modes), and their read-back, which holds every port group's slack through the netlist within 1 ps of the database's, and fails on any port with more slack through a timing model than on the database |
 | `make eco-signoff` | release 1.2: builds release 1.1's database where missing, synthesizes the patched copy, copies the changed cones into release 1.1's final database (`eco-change`), repairs and routes the changed nets with every other net held (`eco-layout`), then the own checks and `signoff run signoff/kromeriz_pnc_eco.toml` |
 | `make eco-views` | hand-off views of the ECO's database and their read-back |
 
