@@ -58,6 +58,7 @@ signoff: final
 	bash tests/xprop/run.sh || failed="$$failed xprop"; \
 	bash tests/lanes/run.sh || failed="$$failed lanes"; \
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) shift-clocks SHIFT_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed shift-clocks"; \
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) check-targets || failed="$$failed targets"; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/kromeriz_pnc || failed="$$failed signoff"; \

@@ -392,7 +392,13 @@ Other checks of the project
    * - floorplan and scan targets
      - ``scripts/check_floorplan.py``
      - utilization, outline, keep-outs, pin sides and order, macro
-       orientation, chains, routing layers
+       orientation, chains, routing layers, no signal wire or via on M8 or
+       M9
+   * - clocks in shift mode
+     - ``make shift-clocks``
+     - the active edge of ``clk`` or ``hclk`` reaches every register, clock
+       gate and macro on its tree at SS with the shift constraints, and
+       every name in the constraints matches
    * - SLVT share, signal layers
      - ``make check-targets``
      - SLVT at most 32% of cells, signal wires, vias and pins on M2 to M7
@@ -409,9 +415,11 @@ Other checks of the project
      - every view present, the GDS as large as the abstract, every signal
        pin on the south edge and clear of the obstructions in the pin order
        file's order, both models linked in a top, as many drivers without
-       parasitics on the netlist as on the database, and the netlist with
-       its SPEF and the hand-off SDC within 1 ps of the database's port
-       slack with the project SDC, in both modes at SS and FF
+       parasitics on the netlist as on the database, the netlist with its
+       SPEF and the hand-off SDC within 1 ps of the database's port slack
+       with the project SDC, in both modes at SS and FF, and no port with
+       more setup or hold slack through a timing model than on the
+       database, to a hundredth of a picosecond
    * - untouched wiring after the ECO stage
      - ``make eco-wire-check`` (run by the ECO stage)
      - the wire and special-wire shapes of every net that the ECO did not
@@ -430,6 +438,25 @@ failed both items, with an SLVT share of 56.00% against 32% and one signal
 shape on M8/M9 (``dm_valid pin M8``), and ended with ``TARGETS FAIL``. The
 unbroken database passes.
 
+The floorplan check decodes each signal net's wire, as the target check
+does, and counts its segments and vias on M8 and M9. It was run on copies
+from ``tests/bad/wire_on_m8.py``, which gives net ``dm_valid`` a 10 um
+segment on M8. On the placed database of the release 1.1 rebuild it failed
+with ``signal shapes on M8/M9  1  FAIL  1 routed signal nets, on
+dm_valid``, where the former count, which never read a wire, gave 0 and
+passed. On release 1.1's final database it failed likewise, with 65,585
+routed signal nets. The unbroken placed database passes with no signal net
+routed yet, and the final database with none of its 65,585 routed signal
+nets on M8 or M9.
+
+The shift-mode clock check was run on release 1.1's final database with
+the former shift constraints, which held ``scan_en`` high. It failed with
+``shift clocks: 2675 sinks without their clock``, every one of them a
+register behind a clock gate. A copy of the committed constraints that
+names a port ``test_enable`` failed on ``[WARNING STA-0366] port
+'test_enable' not found``. The committed constraints pass (run
+shift-clocks).
+
 The views check was run on copies of the route-3 views, each damaged in one
 way by ``tests/bad/damage_views.py``, and stopped on every one. A dropped FF
 model gave ``views-check: missing kromeriz_pnc_ff.lib``, and ``clk`` moved
@@ -440,6 +467,12 @@ With 34,845 of the 69,690 nets dropped from the SS SPEF, which the reader
 takes without an error, the check reported ``unannotated and partly
 annotated drivers 35116 0 on the netlist, 271 0 on the database``. The
 undamaged views pass.
+
+The model comparison was run on views of release 1.1 whose timing models
+the former ``write_model.tcl`` wrote, before they were fitted. It failed at
+both corners, with ``more slack through the model at 457 port figures, up
+to 611.26 ps (hrdata[8] hold, ...)`` at SS and up to 324.75 ps at FF. The
+fitted models pass (run views-fit).
 
 Port-register arrival is held by sign-off's clocks check alone. The clock
 arrival of every tree group, which ``make clock-groups`` reports, is a figure
