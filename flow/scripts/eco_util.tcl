@@ -34,13 +34,14 @@ proc eco_read_parasitics {spef} {
 }
 
 # Sign-off's shift mode differs from the flow mode for hold only by its case
-# analysis, so it is timed here by setting scan_en and test_mode to 1. The
-# SDC cannot be read a second time in one session.
+# analysis on test_mode, so it is timed here by setting test_mode to 1. The
+# SDC cannot be read a second time in one session. scan_en stays free in
+# both, as a case analysis on it would leave the registers behind the clock
+# gates without a clock.
 proc eco_mode {mode} {
     if {$mode eq "shift"} {
-        set_case_analysis 1 [get_ports {scan_en test_mode}]
+        set_case_analysis 1 [get_ports test_mode]
     } else {
-        unset_case_analysis [get_ports scan_en]
         set_case_analysis 0 [get_ports test_mode]
     }
 }
