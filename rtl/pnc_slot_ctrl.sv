@@ -77,6 +77,7 @@ module pnc_slot_ctrl (
     localparam logic [2:0] OLDER    = 3'd3;
     localparam logic [2:0] NEWER    = 3'd4;
     localparam logic [2:0] REFUSE   = 3'd5;
+    localparam logic [2:0] APART    = 3'd6;
 
     localparam logic [1:0] SAME  = 2'd0;
     localparam logic [1:0] OLDER_NUMBER = 2'd1;
@@ -125,6 +126,8 @@ module pnc_slot_ctrl (
     logic [1:0]      owner_ingress;
     logic [1:0]      owner_gram;
     logic [1:0]      owner_sweep;
+    logic [1:0][1:0] stale;
+    logic [1:0][1:0] free;
 
     // state after the events that do not depend on a symbol start
     logic [1:0][2:0] state_c;
@@ -144,8 +147,10 @@ module pnc_slot_ctrl (
     logic [1:0]      decision_slot;
     logic [1:0]      other_active;
     logic [1:0]      other_next;
+    logic [1:0]      other_paired;
     logic [1:0]      completing;
     logic            joint;
+    logic            split;
     logic            conflict;
 
     // symbol number classes, prepared a cycle ahead from the port
@@ -155,6 +160,7 @@ module pnc_slot_ctrl (
     logic [1:0][1:0]      number_source_q;
     logic [1:0][1:0]      number_source_n;
     logic [1:0][1:0]      number_class;
+    logic [1:0][1:0]      next_class;
 
     function automatic logic [1:0] classify(input logic [3:0] slot_number, input logic [3:0] number);
         logic [3:0] diff;
@@ -190,16 +196,30 @@ module pnc_slot_ctrl (
                 FROM_ONE:  number_class[l] = class_event_q[l][1];
                 default:   number_class[l] = class_slot_q[l][target_q[l]];
             endcase
+            case (number_source_q[~target_q[l]])
+                FROM_ZERO: next_class[l] = class_event_q[l][0];
+                FROM_ONE:  next_class[l] = class_event_q[l][1];
+                default:   next_class[l] = class_slot_q[l][~target_q[l]];
+            endcase
         end
     end
 
     // ingress view
+    // A layer's own completed symbol that the other layer has neither
+    // completed nor is writing is stale: the layer has completed a later
+    // symbol since, and the other layer, at most one symbol apart, has passed
+    // it. The slot is then free for the layer, which discards it at its start.
     always_comb begin
         for (int l = 0; l < 2; l++) begin
-            free_target[l] = (state_q[target_q[l]] == EMPTY)
-                           | ((state_q[target_q[l]] == FILLING) & ~done_q[target_q[l]][l]);
-            free_other[l]  = (state_q[~target_q[l]] == EMPTY)
-                           | ((state_q[~target_q[l]] == FILLING) & ~done_q[~target_q[l]][l]);
+            automatic logic other;
+            other = ~l[0];
+            for (int s = 0; s < 2; s++) begin
+                stale[l][s] = ~done_q[s][other] & ~((mode_q[other] == WRITE) & (target_q[other] == s[0]));
+                free[l][s]  = (state_q[s] == EMPTY)
+                            | ((state_q[s] == FILLING) & (~done_q[s][l] | stale[l][s]));
+            end
+            free_target[l] = free[l][target_q[l]];
+            free_other[l]  = free[l][~target_q[l]];
             write_mode[l]  = mode_q[l] == WRITE;
         end
     end
@@ -325,8 +345,10 @@ module pnc_slot_ctrl (
             start[l]         = event_valid[l] & event_first[l];
             decision_slot[l] = slot;
             other_active[l]  = other_writing & (target_q[other] == slot) & ~completing[other];
-            other_next[l]    = (state_q[~slot] == FILLING) & ~(&done_c[~slot])
+            // other layer's data in the other slot, unless it pairs a symbol this layer completed there
+            other_next[l]    = (state_q[~slot] == FILLING) & ~(&done_c[~slot]) & ~done_q[~slot][l]
                              & ((other_writing & (target_q[other] == ~slot)) | done_q[~slot][other]);
+            other_paired[l]  = done_q[~slot][l] & other_writing & (target_q[other] == ~slot);
 
             if (state_q[slot] == EMPTY) begin
                 decision[l] = TAKE;
@@ -338,6 +360,11 @@ module pnc_slot_ctrl (
                 decision[l] = JOIN;
             end else if (number_class[l] == OLDER_NUMBER) begin
                 decision[l] = OLDER;
+            end else if (other_next[l] & (next_class[l] == SAME)) begin
+                // The other layer has this number in the other slot, so the
+                // layers are in step a slot apart. A realignment would also
+                // cost the other layer's next symbol, so this one is dropped.
+                decision[l] = APART;
             end else begin
                 decision[l] = NEWER;
             end
@@ -345,11 +372,13 @@ module pnc_slot_ctrl (
     end
 
     // Both layers starting in one slot is the normal case and is resolved
-    // exactly, layer 0 first. Two starts in different slots where one of them
-    // would realign the other layer are not: layer 1's symbol is then
-    // discarded and it aligns at its next start.
+    // exactly, layer 0 first. Two starts in different slots are decided each
+    // in its own slot. With equal numbers the layers are in step but a slot
+    // apart, and where one of them would realign, layer 1's symbol is
+    // discarded instead and it aligns at its next start.
     assign joint      = start[0] & start[1] & (target_q[0] == target_q[1]);
-    assign conflict   = start[0] & start[1] & ~joint & ((decision[0] == NEWER) | (decision[1] == NEWER));
+    assign split      = start[0] & start[1] & ~joint;
+    assign conflict   = split & (class_joint_q == SAME) & ((decision[0] == NEWER) | (decision[1] == NEWER));
 
     always_comb begin
         state_n         = state_c;
@@ -373,6 +402,11 @@ module pnc_slot_ctrl (
                     state_n[target_q[0]]        = FILLING;
                     half_valid_n[target_q[0]]   = 1'b0;
                     bind_pending_n[target_q[0]] = 1'b1;
+                end
+                // both layers restart in the slot, so whatever it holds is dropped
+                if (|done_q[target_q[0]]) begin
+                    done_n[target_q[0]] = 2'b00;
+                    align_n             = 1'b1;
                 end
                 number_n[target_q[0]]        = event_number[0];
                 number_source_n[target_q[0]] = FROM_ZERO;
@@ -399,6 +433,13 @@ module pnc_slot_ctrl (
                 automatic logic other;
                 slot  = decision_slot[l];
                 other = ~l[0];
+                // A start always writes its first subcarrier into the layer's
+                // bank of the slot, so the layer's stale symbol there is lost
+                // whatever the decision.
+                if (start[l] & (state_q[slot] == FILLING) & done_q[slot][l]) begin
+                    done_n[slot][l] = 1'b0;
+                    align_n         = 1'b1;
+                end
                 if (start[l] & (l == 1) & conflict) begin
                     mode_n[1] = DISCARD;
                     align_n   = 1'b1;
@@ -430,21 +471,27 @@ module pnc_slot_ctrl (
                                 mode_n[other] = DISCARD;
                             end else begin
                                 done_n[slot][other] = 1'b0;
-                                if (other_next[l]) begin
-                                    state_n[~slot] = EMPTY;
-                                    done_n[~slot]  = 2'b00;
-                                    if (bind_pending_c[~slot]) begin
-                                        bind_pending_n[~slot] = 1'b0;
-                                    end else if (half_valid_c[~slot]) begin
-                                        flush_pending_n[~slot] = 1'b1;
-                                        flush_half_n[~slot]    = half_c[~slot];
+                                // a start of the other layer in the other slot decides that slot itself
+                                if (~split | conflict) begin
+                                    if (other_next[l]) begin
+                                        state_n[~slot] = EMPTY;
+                                        done_n[~slot]  = 2'b00;
+                                        if (bind_pending_c[~slot]) begin
+                                            bind_pending_n[~slot] = 1'b0;
+                                        end else if (half_valid_c[~slot]) begin
+                                            flush_pending_n[~slot] = 1'b1;
+                                            flush_half_n[~slot]    = half_c[~slot];
+                                        end
+                                        half_valid_n[~slot] = 1'b0;
+                                        if (mode_c[other] == WRITE) begin
+                                            mode_n[other] = DISCARD;
+                                        end
                                     end
-                                    half_valid_n[~slot] = 1'b0;
-                                    if (mode_c[other] == WRITE) begin
-                                        mode_n[other] = DISCARD;
+                                    // a layer that is writing the pair of a symbol this layer completed keeps its slot
+                                    if (~other_paired[l]) begin
+                                        target_n[other] = slot;
                                     end
                                 end
-                                target_n[other] = slot;
                             end
                         end
                         default: begin
@@ -492,9 +539,9 @@ module pnc_slot_ctrl (
     assign event_layer_align = align_q;
 
     // A symbol's first subcarrier is written before its start is decided.
-    // This is harmless: the layer is never done in the slot it targets, and
-    // the write lands in its own bank, which a written symbol overwrites
-    // completely before the slot can become full.
+    // This is harmless: the write lands in the layer's own bank, which a
+    // written symbol overwrites completely before the slot can become full,
+    // and a stale symbol of the layer there is discarded by the start.
     always_comb begin
         for (int l = 0; l < 2; l++) begin
             write_enable[l] = event_first[l] | (mode_q[l] == WRITE);
