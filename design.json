@@ -4,6 +4,7 @@
     "rtl/pnc_clock_gate.sv",
     "rtl/pnc_sync.sv",
     "rtl/pnc_reset_sync.sv",
+    "rtl/pnc_fabric_reset.sv",
     "rtl/pnc_sram_2048x39.sv",
     "rtl/pnc_sram_256x64.sv",
     "rtl/pnc_ingress.sv",

@@ -203,8 +203,14 @@ module kromeriz_pnc #(
         .reset_n   (reset_n)
     );
 
-    assign core_reset   = ~reset_n;
-    assign fabric_reset = ~hresetn;
+    assign core_reset = ~reset_n;
+
+    pnc_fabric_reset u_fabric_reset (
+        .hclk         (hclk),
+        .hresetn      (hresetn),
+        .test_mode    (test_mode),
+        .fabric_reset (fabric_reset)
+    );
 
     // fft ingress
     pnc_ingress u_ingress0 (
@@ -621,7 +627,7 @@ module kromeriz_pnc #(
     // fabric side and crossings
     pnc_ahb_regs u_ahb_regs (
         .hclk                (hclk),
-        .hresetn             (hresetn),
+        .fabric_reset        (fabric_reset),
         .hsel                (hsel),
         .haddr               (haddr),
         .htrans              (htrans),

@@ -1,6 +1,6 @@
 module pnc_ahb_regs (
     input  logic         hclk,
-    input  logic         hresetn,
+    input  logic         fabric_reset,
     input  logic         hsel,
     input  logic [11:0]  haddr,
     input  logic [1:0]   htrans,
@@ -54,7 +54,7 @@ module pnc_ahb_regs (
 
     // address phase
     always_ff @(posedge hclk) begin
-        if (!hresetn) begin
+        if (fabric_reset) begin
             data_phase_q <= 1'b0;
             write_q <= 1'b0;
             word_q <= '0;
@@ -71,7 +71,7 @@ module pnc_ahb_regs (
 
     // configuration registers
     always_ff @(posedge hclk) begin
-        if (!hresetn) begin
+        if (fabric_reset) begin
             loading_q <= '0;
             count0_q <= '0;
             count1_q <= '0;
@@ -104,7 +104,7 @@ module pnc_ahb_regs (
     assign status_clear = (write_enable && word_q == WORD_STATUS) ? hwdata[6:0] : '0;
 
     always_ff @(posedge hclk) begin
-        if (!hresetn)
+        if (fabric_reset)
             status_q <= '0;
         else
             status_q <= (status_q & ~status_clear) | status_set;
