@@ -471,8 +471,8 @@ module pnc_slot_ctrl (
                                 mode_n[other] = DISCARD;
                             end else begin
                                 done_n[slot][other] = 1'b0;
-                                // a start of the other layer in the other slot decides that slot itself
-                                if (~split | conflict) begin
+                                // a start of the other layer in the other slot with another number decides that slot itself
+                                if (~split | (class_joint_q == SAME)) begin
                                     if (other_next[l]) begin
                                         state_n[~slot] = EMPTY;
                                         done_n[~slot]  = 2'b00;
