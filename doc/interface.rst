@@ -155,7 +155,11 @@ data is decided by its number:
 * a newer number (1 to 7 modulo 16) realigns the slot. The slot takes the new
   number, and what the other layer has written there is discarded. If that
   layer has meanwhile moved on to the other slot, what it wrote there is
-  discarded too, and it returns to this slot.
+  discarded too, and it returns to this slot. The other slot is kept, and the
+  other layer stays in it, when it is writing there the partner of a symbol
+  that the starting layer has completed there.
+* a newer number that the other layer already holds in the other slot is
+  discarded instead, since the layers are then in step one slot apart.
 
 A start at a filling slot in which the other layer has no data gives the slot
 the new number, and any stale data in it is discarded.
@@ -163,10 +167,13 @@ the new number, and any stale data in it is discarded.
 Two starts in one cycle at one slot give the slot layer 0's number. Layer 1
 joins if its number is the same, is discarded if it is older, and takes the
 slot if it is newer, in which case layer 0's symbol is discarded. Any earlier
-data in the slot is discarded. When two starts in one cycle are at different
-slots and one of them would realign, layer 0's start is decided alone and
-layer 1's symbol is discarded. A realignment by layer 0 then sends layer 1 to
-that slot.
+data in the slot is discarded.
+
+Two starts in one cycle at different slots are each decided in their own slot
+as above, and a realignment by either leaves the other slot and the other
+layer alone. The exception is two starts with the same number where one of
+them would realign: layer 0's start is then decided alone, layer 1's symbol
+is discarded, and a realignment by layer 0 sends layer 1 to that slot.
 
 Every discarded symbol sets ``STATUS.LAYER_ALIGN``. A slot that holds one
 layer's symbol waits, with no time limit, until the other layer delivers its
