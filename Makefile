@@ -5,7 +5,7 @@ CONFIG := signoff/kromeriz_pnc.toml
 # extra arguments of the whole sign-off run, such as --record
 SIGNOFF_ARGS ?=
 
-.PHONY: all model cases bench mutants coverage xprop early check-floorplan ci signoff lock
+.PHONY: all model cases bench mutants coverage xprop lanes early check-floorplan ci signoff lock
 
 all: place
 
@@ -32,16 +32,15 @@ coverage:
 xprop:
 	bash tests/xprop/run.sh
 
+lanes:
+	bash tests/lanes/run.sh
+
 # flow stages, build/flow
 include flow/flow.mk
 include scripts/scan.mk
 include flow/views/views.mk
 include scripts/targets.mk
 include scripts/ready_path.mk
-
-# patched copy for an ECO, build/eco
-include eco/eco.mk
-include flow/change.mk
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
@@ -57,7 +56,9 @@ ci:
 signoff: final
 	@failed=""; \
 	bash tests/xprop/run.sh || failed="$$failed xprop"; \
+	bash tests/lanes/run.sh || failed="$$failed lanes"; \
 	$(MAKE) scan-shift SCAN_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed scan-shift"; \
+	$(MAKE) shift-clocks SHIFT_ODB=$(FLOW_RESULTS)/6_final.odb || failed="$$failed shift-clocks"; \
 	$(PYTHON) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/6_final.odb || failed="$$failed floorplan"; \
 	$(MAKE) check-targets || failed="$$failed targets"; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/kromeriz_pnc || failed="$$failed signoff"; \

@@ -4,6 +4,7 @@
     "rtl/pnc_clock_gate.sv",
     "rtl/pnc_sync.sv",
     "rtl/pnc_reset_sync.sv",
+    "rtl/pnc_fabric_reset.sv",
     "rtl/pnc_sram_2048x39.sv",
     "rtl/pnc_sram_256x64.sv",
     "rtl/pnc_ingress.sv",
@@ -60,13 +61,13 @@
       "+test=workload",
       "+test=backpressure +seed=1",
       "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=registers",
+      "+test=fabric_reset,reset_commit",
+      "+test=registers,realign_no_first",
       "+test=estimates",
-      "+test=identity",
-      "+test=saturation",
-      "+test=late_ready",
-      "+test=slot_release",
+      "+test=identity,realign_cut_short",
+      "+test=saturation,realign_extra_first",
+      "+test=saturated_read,lost_symbols",
+      "+test=late_ready,slot_release",
       "+test=realign",
       "+test=stress +seed=2"
     ]

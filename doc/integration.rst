@@ -149,10 +149,9 @@ nearest the mean, which with the derates of the specification are 368.8 and
 318.2 ps for ``clk`` at SS, 239.1 and 207.5 ps at FF, 194.0 and 167.5 ps for
 ``hclk`` at SS and 118.6 and 102.8 ps at FF.
 
-In shift mode the timer passes no clock edge through a clock gate whose test
-enable is held high, so the insertion delay of ``clk`` is measured there over
-the 5,947 registers outside the gated branches: 338.1 ps at SS and 221.0 ps at
-FF. ``hclk`` is the same in both modes.
+The shift constraints leave ``scan_en`` free, so every clock gate passes the
+clock in shift mode as well, and both clocks have the same insertion delays
+in the two modes, over the same 8,622 and 915 registers.
 
 Resets
 ------
@@ -180,14 +179,18 @@ running with its registers unchanged.
        fabric resends its holding registers unchanged.
    * - ``hresetn``, active low
      - fabric (``hclk``)
-     - synchronous, an AHB-Lite input with its budget
-     - Resets the AHB registers to the values of the interface manual. The
-       core keeps its configuration and goes on processing, and nothing is
-       resent until the next commit.
+     - asserted at any time and held low for at least three ``hclk`` edges,
+       released on an ``hclk`` edge as an AHB-Lite input with its budget
+     - Takes effect through two ``hclk`` flops, at the second edge after it
+       falls. Its release acts at once, and the first transfer after it is
+       served. Resets the AHB registers to the values of the interface
+       manual. The core keeps its configuration and goes on processing, and
+       nothing is resent until the next commit, so a core reset before that
+       commit leaves the core without a configuration.
 
 A commit cut by a reset of either side completes or is repeated, and the core
-never takes a mix of two configurations. In ``test_mode`` the core reset
-synchronizer is bypassed and the tester drives both resets.
+never takes a mix of two configurations. In ``test_mode`` both reset
+synchronizers are bypassed and the tester drives both resets directly.
 
 Start-up
 --------
@@ -204,7 +207,7 @@ Test
 
 ``test_mode`` and ``scan_en`` must be tied low in the application. For test,
 ``test_mode`` is held high for the whole test. It opens the AND gates on the
-scan ports and bypasses the core reset synchronizer. ``scan_en`` high shifts
+scan ports and bypasses both reset synchronizers. ``scan_en`` high shifts
 every chain and opens every clock gate through its test enable. Both clocks
 run at 10 ns in shift mode, and every port, the scan ports included, has a
 budget of 2 ns.
@@ -281,16 +284,34 @@ The models hold the func mode only, so ``scan_en`` and ``test_mode`` are
 constant in them and the scan ports carry no arc. Shift-mode timing at the
 top needs the netlist with its parasitics and the shift constraints.
 
-The models are optimistic at the ports. Against the block's own timing on
-its database, they gave each port group up to 45 ps more setup slack, and
-4 to 25 ps more hold slack on the inputs, at SS and FF (route-6, func mode).
-The one exception is setup on the AHB-Lite outputs at FF, where the model has
-1.2 ps less slack. On the outputs the minimum clock-to-output is longer than
-the database's, by up to 185 ps at FF and 368 ps at SS on the AHB-Lite
-outputs. The top must not
-rely on the models for hold at the block's outputs. It should time the ports
-with the netlist and the parasitics, which agree with the database within
-0.1 ps in both modes.
+``write_timing_model`` times the block without its derates, and it writes
+one clock-to-output arc from the latest arrival, which hold at an output
+reads as well. Its models of release 1.1 gave the ports more slack than the
+block's own timing on its database, at SS by up to 53.0 ps of setup and
+401.6 ps of hold on the AHB-Lite outputs, 45.2 ps of setup on the AHB-Lite
+inputs and 327.7 ps at ``rst_n`` (run views-fit). Each model is therefore
+fitted at a small top with the func constraints. The arcs of every port move
+by what the port's worst slack through the unfitted model exceeds the
+database's, plus 0.05 ps, and a clocked output gets a second, earlier arc
+for hold. Because OpenSTA gives two arcs of the same pins and type one
+model, and disables an arc without a condition beside one with a condition,
+the two arcs carry the conditions ``hclk | !hclk`` and ``!hclk | hclk``
+(``clk`` for the core outputs), which always hold.
+
+The fitted arcs carry the block's derates, so the top must not derate the
+model again:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells kromeriz_pnc_ss/kromeriz_pnc]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells kromeriz_pnc_ss/kromeriz_pnc]
+
+Timed so, no port has more setup or hold slack through a model than on the
+database, and none has more than 0.1 ps less. The fit holds for the budgets,
+loads and driving cells of the hand-off constraints. A top that drives or
+loads the ports otherwise, or that needs every path rather than the worst of
+each port, should time the ports with the netlist and the parasitics, which
+agree with the database within 0.1 ps in both modes.
 
 The hand-off constraints need no file beside them. Each input delay is the
 budget plus the insertion delay of the register nearest the mean, and each
@@ -322,9 +343,9 @@ open:
   towards 10 ps and takes it to 6.4 ps (route-10 sign-off, at
   ``u_buf_l0_s0_odd.u_macro/wd_in[3]``): its repair counts that end and
   ``u_ingress0.sample_valid`` as repaired without buffering them (run
-  eco-5); its port paths keep at least 6.7 ps of hold at FF in func mode
-  and 4.4 ps in shift mode, on the FFT inputs (run route-10, views). That
-  database is release 1.1.
+  eco-5); its port paths keep at least 6.7 ps of hold at FF in both modes,
+  on the FFT inputs (runs route-10, views, and shift-clocks, where the shift
+  budgets first count from every register). That database is release 1.1.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
   compare points rest on 64 random runs of 20,000 cycles rather than on a

@@ -73,6 +73,8 @@ module kromeriz_pnc #(
     logic [31:0]  symbol_count;
     logic [6:0]   status_set;
     logic [31:0]  status_symbol_count;
+    logic [12:0]  symbol_saturated;
+    logic [12:0]  status_saturated;
 
     // ingress
     logic [1:0]       event_valid;
@@ -201,8 +203,14 @@ module kromeriz_pnc #(
         .reset_n   (reset_n)
     );
 
-    assign core_reset   = ~reset_n;
-    assign fabric_reset = ~hresetn;
+    assign core_reset = ~reset_n;
+
+    pnc_fabric_reset u_fabric_reset (
+        .hclk         (hclk),
+        .hresetn      (hresetn),
+        .test_mode    (test_mode),
+        .fabric_reset (fabric_reset)
+    );
 
     // fft ingress
     pnc_ingress u_ingress0 (
@@ -612,13 +620,14 @@ module kromeriz_pnc #(
         .event_layer_align (event_layer_align),
         .event_no_estimate (event_no_estimate),
         .status_events     (status_events),
-        .symbol_count      (symbol_count)
+        .symbol_count      (symbol_count),
+        .symbol_saturated  (symbol_saturated)
     );
 
     // fabric side and crossings
     pnc_ahb_regs u_ahb_regs (
         .hclk                (hclk),
-        .hresetn             (hresetn),
+        .fabric_reset        (fabric_reset),
         .hsel                (hsel),
         .haddr               (haddr),
         .htrans              (htrans),
@@ -637,7 +646,8 @@ module kromeriz_pnc #(
         .commit_request      (commit_request),
         .commit_busy         (commit_busy),
         .status_set          (status_set),
-        .status_symbol_count (status_symbol_count)
+        .status_symbol_count (status_symbol_count),
+        .status_saturated    (status_saturated)
     );
 
     pnc_config_cdc u_config_cdc (
@@ -667,8 +677,10 @@ module kromeriz_pnc #(
         .fabric_reset        (fabric_reset),
         .status_events       (status_events),
         .symbol_count        (symbol_count),
+        .symbol_saturated    (symbol_saturated),
         .status_set          (status_set),
-        .status_symbol_count (status_symbol_count)
+        .status_symbol_count (status_symbol_count),
+        .status_saturated    (status_saturated)
     );
 
 endmodule

@@ -18,7 +18,8 @@ module kromeriz_pnc_tb;
 
   // register map
   localparam logic [11:0] A_ID = 12'h000, A_CTRL = 12'h004, A_LOADING = 12'h008, A_COUNT = 12'h00C;
-  localparam logic [11:0] A_STATUS = 12'h010, A_SYMCOUNT = 12'h014, A_START0 = 12'h040, A_START1 = 12'h080;
+  localparam logic [11:0] A_STATUS = 12'h010, A_SYMCOUNT = 12'h014, A_SATURATED = 12'h018;
+  localparam logic [11:0] A_START0 = 12'h040, A_START1 = 12'h080;
   localparam logic [31:0] ID_VALUE = 32'h504E_4301;
 
   // status bits
@@ -104,6 +105,7 @@ module kromeriz_pnc_tb;
   string test_name = "workload";
   string case_root = "tests/cases";
   real clk_period = 0.889;
+  int clk_period_ps = 889;
   real hclk_period = 2.5;
   int seed = 1;
   longint watchdog_cycles = 200000;
@@ -134,6 +136,7 @@ module kromeriz_pnc_tb;
     int period_ps, high_ps;
     void'($value$plusargs("period_ns=%f", clk_period));
     period_ps = int'(clk_period * 1000.0);
+    clk_period_ps = period_ps;
     high_ps = period_ps / 2;
     #0.05;
     forever begin
@@ -161,6 +164,7 @@ module kromeriz_pnc_tb;
   logic [23:0] out1_mem [NCASE*MAXSYM*SC];
   logic [31:0] taps_mem [NCASE*MAXSYM*3];
   logic [31:0] plan_mem [NCASE*MAXSYM];
+  logic [15:0] count_mem [NCASE*MAXSYM];
   logic [63:0] est_mem  [NCASE*MAXLOAD*128];
   logic [23:0] cfg_mem  [NCASE*MAXCFG*CFGLINES];
   int nsym [NCASE] = '{default: 0};
@@ -182,6 +186,10 @@ module kromeriz_pnc_tb;
 
   function automatic logic [31:0] plan(int c, int s);
     return plan_mem[c * MAXSYM + s];
+  endfunction
+
+  function automatic int saturated_count(int c, int s);
+    return int'(count_mem[c * MAXSYM + s]);
   endfunction
 
   function automatic logic [23:0] cfg_line(int c, int n, int line);
@@ -274,8 +282,10 @@ module kromeriz_pnc_tb;
     foreach (hexbuf[i]) out1_mem[base + i] = hexbuf[i][23:0];
     if (read_hex({dir, "/taps.hex"}) != nsym[c] * 3) ok = 0;
     foreach (hexbuf[i]) taps_mem[c * MAXSYM * 3 + i] = hexbuf[i][31:0];
+    if (read_hex({dir, "/saturated.hex"}) != nsym[c]) ok = 0;
+    foreach (hexbuf[i]) count_mem[c * MAXSYM + i] = hexbuf[i][15:0];
     if (!ok) begin
-      fail($sformatf("%s: symbol, output or tap files do not match the %0d symbols of the plan", dir, nsym[c]));
+      fail($sformatf("%s: symbol, output, tap or count files do not match the %0d symbols of the plan", dir, nsym[c]));
       return 0;
     end
 
@@ -289,17 +299,25 @@ module kromeriz_pnc_tb;
     for (int s = 0; s < nsym[c]; s++) begin
       logic [31:0] p = plan(c, s);
       int mismatches = 0;
+      int count = 0;
       bit saturated = 0;
       if (p[23:16] != 8'hFF && int'(p[23:16]) >= nload[c]) ok = 0;
       if (int'(p[15:8]) >= ncfg[c]) ok = 0;
       if (p[7:4] != 0) ok = 0;
       for (int layer = 0; layer < 2; layer++)
-        for (int k = 0; k < SC; k++)
-          if (sweep_point(c, s, layer, k, saturated) != out_word(c, s, layer, k)) mismatches++;
+        for (int k = 0; k < SC; k++) begin
+          bit clipped = 0;
+          if (sweep_point(c, s, layer, k, clipped) != out_word(c, s, layer, k)) mismatches++;
+          saturated |= clipped;
+          count += int'(clipped);
+        end
       if (mismatches != 0)
         fail($sformatf("%s: symbol %0d: %0d outputs disagree with the sweep of taps.hex", dir, s, mismatches));
       if (saturated != p[1])
         fail($sformatf("%s: symbol %0d: saturation flag %0d, but the sweep saturates: %0d", dir, s, p[1], saturated));
+      if (count != saturated_count(c, s))
+        fail($sformatf("%s: symbol %0d: saturated.hex counts %0d subcarriers, the sweep %0d", dir, s,
+                       saturated_count(c, s), count));
       if (p[23:16] == 8'hFF)
         for (int k = 0; k < SC; k++)
           if (out_word(c, s, 0, k) != sym_word(c, s, 0, k) || out_word(c, s, 1, k) != sym_word(c, s, 1, k)) begin
@@ -355,6 +373,8 @@ module kromeriz_pnc_tb;
     int number;
     int min_loads;
     longint min_other;
+    bit gap;
+    int index;
   } fft_seg_t;
 
   fft_seg_t fft_q[2][$];
@@ -369,6 +389,10 @@ module kromeriz_pnc_tb;
   longint fft_last_xfer_cyc[2] = '{0, 0};
   int fft_gap_pct = 0;
   bit fft_quiet[2] = '{0, 0};
+  bit fft_lockstep = 0;
+  int fft_skew = 0;
+  longint fft_base[2] = '{0, 0};
+  longint input_moved_cyc = 0;
 
   // estimate driver
   typedef struct {
@@ -393,6 +417,7 @@ module kromeriz_pnc_tb;
   typedef struct {
     int c, s;
     bit identity;
+    bit optional;
   } exp_t;
 
   exp_t exp_q[$];
@@ -404,12 +429,23 @@ module kromeriz_pnc_tb;
   logic [LANES*24-1:0] dm_prev_data = '0;
   int beat = 0;
   int syms_out = 0;
+  int last_count = 0;
   int syms_checked = 0;
+  int syms_skipped = 0;
   int beat_errors = 0;
   bit in_sweep = 0;
   longint sweep_cycles_now = 0;
   longint sweep_cycles_max = 0;
   bit sweep_exact = 0;
+
+  // completed symbols, as SATURATED and SYMBOL_COUNT give them
+  typedef struct {
+    int symbols;
+    int count;
+    realtime at;
+  } done_t;
+
+  done_t done_q[$];
 
   // one window over back-to-back sweeps, from the first beat of the first symbol to the last beat of the last
   bit window_armed = 0, window_open = 0;
@@ -431,22 +467,44 @@ module kromeriz_pnc_tb;
     return n - fft_pos[layer];
   endfunction
 
+  function automatic void fft_taken(int layer);
+    fft_total[layer]++;
+    input_moved_cyc = cyc;
+    if (fft_first[layer]) begin
+      fft_firsts[layer]++;
+      fft_first_xfer_cyc[layer] = cyc;
+    end
+    if (fft_q[layer][0].start + fft_pos[layer] == SC - 1) fft_last_xfer_cyc[layer] = cyc;
+    fft_pos[layer]++;
+    if (fft_pos[layer] >= fft_q[layer][0].count) begin
+      void'(fft_q[layer].pop_front());
+      fft_pos[layer] = 0;
+      fft_segs_done[layer]++;
+    end
+  endfunction
+
+  function automatic void fft_offer(int layer);
+    fft_seg_t seg = fft_q[layer][0];
+    logic [23:0] w = sym_word(seg.c, seg.s, layer, seg.start + fft_pos[layer]);
+    fft_valid[layer] = 1;
+    fft_first[layer] = seg.first && fft_pos[layer] == 0;
+    fft_symbol[layer] = fft_first[layer] ? 4'(seg.number) : 4'(rand32());
+    fft_re[layer] = w[11:0];
+    fft_im[layer] = w[23:12];
+  endfunction
+
+  function automatic void fft_idle(int layer);
+    logic [31:0] junk = rand32();
+    fft_valid[layer] = 0;
+    fft_first[layer] = junk[31] & ~fft_quiet[layer];
+    fft_symbol[layer] = junk[27:24];
+    fft_re[layer] = junk[11:0];
+    fft_im[layer] = junk[23:12];
+  endfunction
+
   function automatic void fft_step(int layer);
     bit hold, offer;
-    if (fft_hs[layer]) begin
-      fft_total[layer]++;
-      if (fft_first[layer]) begin
-        fft_firsts[layer]++;
-        fft_first_xfer_cyc[layer] = cyc;
-      end
-      if (fft_q[layer][0].start + fft_pos[layer] == SC - 1) fft_last_xfer_cyc[layer] = cyc;
-      fft_pos[layer]++;
-      if (fft_pos[layer] >= fft_q[layer][0].count) begin
-        void'(fft_q[layer].pop_front());
-        fft_pos[layer] = 0;
-        fft_segs_done[layer]++;
-      end
-    end
+    if (fft_hs[layer]) fft_taken(layer);
     hold = fft_valid[layer] && !fft_hs[layer];
     offer = hold;
     if (!hold && fft_q[layer].size() != 0) begin
@@ -454,29 +512,45 @@ module kromeriz_pnc_tb;
       offer = 1;
       if (fft_pos[layer] == 0 && (est_loads < seg.min_loads || fft_total[1-layer] < seg.min_other)) offer = 0;
       if (fft_gap_pct != 0 && rand_below(100) < fft_gap_pct) offer = 0;
+      if (fft_skew != 0 && (fft_total[layer] - fft_base[layer]) - (fft_total[1-layer] - fft_base[1-layer]) > fft_skew)
+        offer = 0;
     end
-    if (offer && !hold) begin
-      fft_seg_t seg = fft_q[layer][0];
-      logic [23:0] w = sym_word(seg.c, seg.s, layer, seg.start + fft_pos[layer]);
-      fft_valid[layer] = 1;
-      fft_first[layer] = seg.first && fft_pos[layer] == 0;
-      fft_symbol[layer] = fft_first[layer] ? 4'(seg.number) : 4'(rand32());
-      fft_re[layer] = w[11:0];
-      fft_im[layer] = w[23:12];
-    end else if (!offer) begin
-      logic [31:0] junk = rand32();
-      fft_valid[layer] = 0;
-      fft_first[layer] = junk[31] & ~fft_quiet[layer];
-      fft_symbol[layer] = junk[27:24];
-      fft_re[layer] = junk[11:0];
-      fft_im[layer] = junk[23:12];
-    end
+    if (offer && !hold) fft_offer(layer);
+    else if (!offer) fft_idle(layer);
     fft_hs[layer] = fft_valid[layer] && fft_ready[layer] === 1'b1;
+  endfunction
+
+  // An FFT that moves both layers together offers subcarrier i of both only in a cycle in which both
+  // readies are high, so each pair transfers on one edge. A gap segment leaves its layer idle for that
+  // many pairs, as a symbol cut short does.
+  function automatic void fft_pair_step();
+    bit pair;
+    for (int layer = 0; layer < 2; layer++)
+      if (fft_hs[layer]) fft_taken(layer);
+    pair = fft_ready === 2'b11 && (fft_q[0].size() != 0 || fft_q[1].size() != 0);
+    if (pair && fft_gap_pct != 0 && rand_below(100) < fft_gap_pct) pair = 0;
+    for (int layer = 0; layer < 2; layer++) begin
+      if (pair && fft_q[layer].size() != 0 && !fft_q[layer][0].gap) begin
+        fft_offer(layer);
+      end else begin
+        if (pair && fft_q[layer].size() != 0) begin
+          fft_pos[layer]++;
+          if (fft_pos[layer] >= fft_q[layer][0].count) begin
+            void'(fft_q[layer].pop_front());
+            fft_pos[layer] = 0;
+            fft_segs_done[layer]++;
+          end
+        end
+        fft_idle(layer);
+      end
+      fft_hs[layer] = fft_valid[layer] && fft_ready[layer] === 1'b1;
+    end
   endfunction
 
   function automatic void est_step();
     bit hold, offer;
     if (est_hs) begin
+      input_moved_cyc = cyc;
       if (est_pos == 0) est_first_xfer_cyc = cyc;
       est_total++;
       est_pos++;
@@ -509,6 +583,13 @@ module kromeriz_pnc_tb;
     return note;
   endfunction
 
+  function automatic logic [LANES*24-1:0] first_beat(exp_t e);
+    logic [LANES*24-1:0] w;
+    for (int lane = 0; lane < LANES; lane++)
+      w[lane*24 +: 24] = e.identity ? sym_word(e.c, e.s, lane, 0) : out_word(e.c, e.s, lane, 0);
+    return w;
+  endfunction
+
   function automatic void score_beat();
     exp_t e;
     int layer, k;
@@ -516,6 +597,14 @@ module kromeriz_pnc_tb;
     if (exp_q.size() == 0) begin
       fail($sformatf("beat outside symbols: dm_first=%b dm_last=%b data=%h", dm_first, dm_last, dm_data));
       return;
+    end
+
+    // a symbol that the documents allow to be lost is passed over when the first beat is not its own
+    while (beat == 0 && exp_q.size() > 1 && exp_q[0].optional && dm_data !== first_beat(exp_q[0])) begin
+      $display("%0.3f ns: the symbol with the data of %s %0d did not come out, which is allowed here", $realtime,
+               case_name[exp_q[0].c], exp_q[0].s);
+      syms_skipped++;
+      void'(exp_q.pop_front());
     end
     e = exp_q[0];
     if (dm_first !== (beat == 0) || dm_last !== (beat == BEATS - 1)) begin
@@ -542,6 +631,8 @@ module kromeriz_pnc_tb;
       void'(exp_q.pop_front());
       beat = 0;
       syms_out++;
+      last_count = e.identity ? 0 : saturated_count(e.c, e.s);
+      done_q.push_back('{syms_out, last_count, last_clk_edge});
       syms_checked++;
       in_sweep = 0;
       if (sweep_cycles_now > sweep_cycles_max) sweep_cycles_max = sweep_cycles_now;
@@ -649,8 +740,12 @@ module kromeriz_pnc_tb;
     if (checks_on && $isunknown({fft_ready, est_ready}))
       fail("fft_ready or est_ready unknown");
 
-    fft_step(0);
-    fft_step(1);
+    if (fft_lockstep) begin
+      fft_pair_step();
+    end else begin
+      fft_step(0);
+      fft_step(1);
+    end
     est_step();
     dm_step();
 
@@ -662,6 +757,7 @@ module kromeriz_pnc_tb;
       in_sweep = 0;
       window_open = 0;
       syms_out = 0;
+      last_count = 0;
       bound_key = -1;
       if (est_q.size() != 0 && est_pos != 0) est_q[0].complete = 0;
       core_resets++;
@@ -688,6 +784,7 @@ module kromeriz_pnc_tb;
     bit ready;
     logic [1:0] trans;
     logic [2:0] size;
+    realtime at;
   } ahb_op_t;
 
   ahb_op_t ahb_ops[$];
@@ -703,11 +800,28 @@ module kromeriz_pnc_tb;
     o.ready = 1;
     o.trans = 2'b10;
     o.size = 3'b010;
+    o.at = 0;
     return o;
   endfunction
 
+  // a second master thread waits for the bus, and the reader of saturated_read lets it in between bursts
+  bit ahb_busy = 0;
+  int ahb_waiting = 0;
+
   task automatic ahb_run();
-    int n = ahb_ops.size();
+    ahb_drive(ahb_ops);
+  endtask
+
+  // at is the hclk edge that samples the address phase
+  task automatic ahb_drive(ref ahb_op_t ops[$]);
+    int n;
+    if (ahb_busy) begin
+      ahb_waiting++;
+      while (ahb_busy) @(negedge hclk);
+      ahb_waiting--;
+    end
+    ahb_busy = 1;
+    n = ops.size();
     for (int i = 0; i <= n; i++) begin
       @(negedge hclk);
       if (i == 0 && ahb_release_reset) begin
@@ -715,16 +829,17 @@ module kromeriz_pnc_tb;
         ahb_release_reset = 0;
       end
       if (i > 0) begin
-        if (ahb_ops[i-1].write) hwdata = ahb_ops[i-1].wdata;
-        else ahb_ops[i-1].rdata = hrdata;
+        if (ops[i-1].write) hwdata = ops[i-1].wdata;
+        else ops[i-1].rdata = hrdata;
       end
       if (i < n) begin
-        hsel = ahb_ops[i].sel;
-        htrans = ahb_ops[i].trans;
-        hready = ahb_ops[i].ready;
-        hwrite = ahb_ops[i].write;
-        haddr = ahb_ops[i].addr;
-        hsize = ahb_ops[i].size;
+        hsel = ops[i].sel;
+        htrans = ops[i].trans;
+        hready = ops[i].ready;
+        hwrite = ops[i].write;
+        haddr = ops[i].addr;
+        hsize = ops[i].size;
+        ops[i].at = $realtime + hclk_period / 2.0;
       end else begin
         hsel = 0;
         htrans = 2'b00;
@@ -733,6 +848,7 @@ module kromeriz_pnc_tb;
         haddr = 12'(rand32());
       end
     end
+    ahb_busy = 0;
   endtask
 
   task automatic ahb_write(logic [11:0] addr, logic [31:0] data);
@@ -785,6 +901,96 @@ module kromeriz_pnc_tb;
   task automatic check_symbol_count(string what);
     status_settle();
     expect_read(A_SYMCOUNT, syms_out, what);
+  endtask
+
+  // SATURATED and SYMBOL_COUNT once they have settled
+  task automatic expect_saturated(string what);
+    logic [31:0] pair, symbols;
+    ahb_ops.delete();
+    ahb_ops.push_back(ahb_op(0, A_SATURATED));
+    ahb_ops.push_back(ahb_op(0, A_SYMCOUNT));
+    ahb_run();
+    pair = ahb_ops[0].rdata;
+    symbols = ahb_ops[1].rdata;
+    if (pair !== {16'(syms_out), 3'b0, 13'(last_count)})
+      fail($sformatf("%s: SATURATED %h (SYMBOL %0d, COUNT %0d), expected SYMBOL %0d, COUNT %0d", what, pair,
+                     pair[31:16], pair[12:0], syms_out % 65536, last_count));
+    if (symbols !== syms_out) fail($sformatf("%s: SYMBOL_COUNT %0d, expected %0d", what, symbols, syms_out));
+    if (pair[31:16] !== symbols[15:0])
+      fail($sformatf("%s: SATURATED.SYMBOL %0d does not pair with SYMBOL_COUNT %0d", what, pair[31:16], symbols));
+  endtask
+
+  // E-1 SATURATED after each of the next symbols
+  task automatic follow_symbols(int count, string what);
+    for (int i = 0; i < count; i++) begin
+      int checked = syms_checked;
+      longint limit = cyc + 60000;
+      while (syms_checked == checked) begin
+        if (cyc > limit) begin
+          fail($sformatf("%s: symbol %0d never left", what, i));
+          finish_run();
+        end
+        @(negedge clk);
+      end
+      status_settle();
+      expect_saturated($sformatf("%s, symbol %0d", what, i));
+    end
+  endtask
+
+  // What SATURATED and SYMBOL_COUNT may show over a stretch of reads, in order. A view must not be read
+  // before its from time, and once its by time has passed no earlier view may be read.
+  localparam real NEVER = 1.0e12;
+  localparam int FOLLOW_HCLK = 15;
+
+  typedef struct {
+    logic [31:0] pair;
+    logic [31:0] symbols;
+    realtime from;
+    realtime by;
+    realtime seen;
+  } view_t;
+
+  view_t views[$];
+
+  function automatic void add_view(int symbols, int count, realtime from, realtime by);
+    views.push_back('{{16'(symbols), 3'b0, 13'(count)}, 32'(symbols), from, by, -1.0});
+  endfunction
+
+  function automatic void check_reads(ref ahb_op_t ops[$], input string what);
+    int at = 0;
+    int bad = 0;
+    foreach (ops[i]) begin
+      int found = -1;
+      if (ops[i].write || (ops[i].addr != A_SATURATED && ops[i].addr != A_SYMCOUNT)) continue;
+      for (int j = at; j < views.size() && found < 0; j++)
+        if ((ops[i].addr == A_SATURATED ? ops[i].rdata === views[j].pair : ops[i].rdata === views[j].symbols) &&
+            ops[i].at >= views[j].from)
+          found = j;
+      if (found < 0) begin
+        bad++;
+        if (bad <= 4)
+          fail($sformatf("%s: read %0d of %03h at %0.1f ns gave %h, not a value the core can show then (view %0d is %h, %0d)",
+                         what, i, ops[i].addr, ops[i].at, ops[i].rdata, at, views[at].pair, views[at].symbols));
+        continue;
+      end
+      for (int j = found + 1; j < views.size(); j++)
+        if (ops[i].at >= views[j].by) begin
+          bad++;
+          if (bad <= 4)
+            fail($sformatf("%s: read %0d of %03h at %0.1f ns gave %h, %0.1f hclk cycles after it should show %h, %0d",
+                           what, i, ops[i].addr, ops[i].at, ops[i].rdata, (ops[i].at - views[j].by) / hclk_period,
+                           views[j].pair, views[j].symbols));
+        end
+      if (views[found].seen < 0) views[found].seen = ops[i].at;
+      at = found;
+    end
+  endfunction
+
+  // back-to-back reads, alternating with SYMBOL_COUNT where both is set
+  task automatic read_burst(int count, bit both);
+    ahb_ops.delete();
+    for (int i = 0; i < count; i++) ahb_ops.push_back(ahb_op(0, both && i % 2 == 1 ? A_SYMCOUNT : A_SATURATED));
+    ahb_run();
   endtask
 
   // a two-flop crossing each way keeps COMMIT set for the first read after the write
@@ -866,6 +1072,8 @@ module kromeriz_pnc_tb;
     seg.number = number;
     seg.min_loads = min_loads;
     seg.min_other = min_other;
+    seg.gap = 0;
+    seg.index = s;
     fft_q[layer].push_back(seg);
     fft_segs_pushed[layer]++;
     if (first) fft_firsts_pushed[layer]++;
@@ -878,11 +1086,12 @@ module kromeriz_pnc_tb;
     push_fft(1, c, s, 0, SC, 1, number, min_loads, lag > 0 ? layer0_start + longint'(lag) : 0);
   endtask
 
-  task automatic expect_symbol(int c, int s, bit identity = 0);
+  task automatic expect_symbol(int c, int s, bit identity = 0, bit optional = 0);
     exp_t e;
     e.c = c;
     e.s = s;
     e.identity = identity;
+    e.optional = optional;
     exp_q.push_back(e);
   endtask
 
@@ -935,10 +1144,26 @@ module kromeriz_pnc_tb;
   endtask
 
   task automatic init();
+    watchdog_cycles = cyc + 200000;
+    committed_key = -1;
     rst_n = 0;
     hresetn = 0;
     rng = seed == 0 ? 32'h2545_F491 : 32'(seed) * 32'h9E37_79B9;
     repeat (6) @(negedge hclk);
+
+    // Each test in a comma list starts from the bench's defaults. They are set once the core reset
+    // has acted, so a beat that the test before left waiting is never taken.
+    dm_mode = DM_ALWAYS;
+    dm_ready_pct = 100;
+    fft_gap_pct = 0;
+    est_gap_pct = 0;
+    fft_lockstep = 0;
+    fft_skew = 0;
+    fft_quiet = '{0, 0};
+    sweep_exact = 0;
+    window_armed = 0;
+    window_open = 0;
+
     hresetn = 1;
     @(negedge hclk);
     ahb_checks_on = 1;
@@ -948,7 +1173,7 @@ module kromeriz_pnc_tb;
   endtask
 
   // the binding of each symbol follows the plan: configuration, commit, load, then the symbols of that load
-  task automatic run_case(int c, bit serial = 0, int max_lag = 0);
+  task automatic run_case(int c, bit serial = 0, int max_lag = 0, bit saturated = 0);
     logic [6:0] want;
     need_case(c);
     for (int s = 0; s < nsym[c]; s++) begin
@@ -969,6 +1194,7 @@ module kromeriz_pnc_tb;
       if (serial) begin
         wait_outputs($sformatf("%s symbol %0d", case_name[c], s));
         check_status(plan_status(p[7:0]), $sformatf("%s symbol %0d", case_name[c], s));
+        if (saturated) expect_saturated($sformatf("%s symbol %0d", case_name[c], s));
         clear_status();
       end
     end
@@ -998,6 +1224,7 @@ module kromeriz_pnc_tb;
     sweep_exact = 1;
     run_case(NOMINAL);
     run_case(NOMINAL);
+    follow_symbols(2 * nsym[NOMINAL], "workload");
     wait_outputs("workload");
     $display("FIGURE sweep_cycles %0d", sweep_cycles_max);
     $display("FIGURE lanes %0d", $bits(dm_data) / 24);
@@ -1040,7 +1267,7 @@ module kromeriz_pnc_tb;
 
   // DR-1, DR-7 core reset in mid-traffic
   task automatic test_core_reset();
-    logic [31:0] status_before, got;
+    logic [31:0] status_before, saturated_before, got;
     longint release_cyc;
     longint taken [3] = '{-1, -1, -1};
     longint total_at_release [2];
@@ -1049,6 +1276,7 @@ module kromeriz_pnc_tb;
     int switch_load, switch_cfg;
     need_case(NOMINAL);
     need_case(SWITCH);
+    need_case(SATURATION);
     switch_load = int'(plan(SWITCH, 2)[23:16]);
     switch_cfg = int'(plan(SWITCH, 2)[15:8]);
     init();
@@ -1071,6 +1299,8 @@ module kromeriz_pnc_tb;
                      fft_valid, est_valid, dm_valid, beat));
     ahb_read(A_STATUS, status_before);
     expect_read(A_SYMCOUNT, 1, "SYMBOL_COUNT before the core reset");
+    expect_saturated("before the core reset");
+    saturated_before = {16'd1, 3'b0, 13'(last_count)};
     reset_handshakes = '{0, 0, 0, 0};
     core_reset_assert();
 
@@ -1078,6 +1308,8 @@ module kromeriz_pnc_tb;
     repeat (4) @(negedge clk);
     expect_read(A_ID, ID_VALUE, "ID during core reset");
     expect_read(A_STATUS, status_before, "STATUS during core reset");
+    expect_read(A_SATURATED, saturated_before, "SATURATED during core reset");
+    expect_read(A_SYMCOUNT, 1, "SYMBOL_COUNT during core reset");
     ahb_write(A_LOADING, 32'h00AB_CDEF);
     expect_read(A_LOADING, 32'h00AB_CDEF, "LOADING during core reset");
     write_config(SWITCH, switch_cfg);
@@ -1109,6 +1341,7 @@ module kromeriz_pnc_tb;
     commit_wait();
     status_settle();
     expect_read(A_SYMCOUNT, 0, "SYMBOL_COUNT after the core reset");
+    expect_read(A_SATURATED, 0, "SATURATED after the core reset");
 
     // the tail of the cut load is rejected, the next complete load is used
     wait_est_idle("tail of the cut load");
@@ -1123,6 +1356,7 @@ module kromeriz_pnc_tb;
                  plan_status(plan(SWITCH, 2)[7:0] | plan(SWITCH, 3)[7:0]), "after the core reset",
                  case_status(NOMINAL));
     check_symbol_count("after the core reset");
+    expect_saturated("after the core reset");
     ahb_read(A_LOADING, got);
     if (got !== {8'h00, cfg_line(SWITCH, switch_cfg, 0)}) fail("LOADING lost during the core reset");
 
@@ -1146,6 +1380,53 @@ module kromeriz_pnc_tb;
       expect_symbol(c, s);
       wait_outputs($sformatf("commit during a core reset, phase %0d", phase));
     end
+
+    saturated_core_reset();
+  endtask
+
+  // E-2 a core reset with back-to-back reads from its start to past the core's first status after it
+  task automatic core_reset_reads(string what);
+    realtime released;
+    core_reset_assert();
+    fork
+      begin
+        repeat (40) @(negedge clk);
+        core_reset_release();
+        released = $realtime;
+      end
+      read_burst(90, 1);
+    join
+    add_view(0, 0, released + 63 * clk_period, released + 65 * clk_period + FOLLOW_HCLK * hclk_period);
+    check_reads(ahb_ops, what);
+    $display("%s: zero read %0.1f clk cycles after rst_n rose", what, (views[views.size() - 1].seen - released) / clk_period);
+  endtask
+
+  task automatic saturated_core_reset();
+    int checked = syms_checked;
+    done_t done;
+
+    // reset in mid-sweep: the pair from before it, then zero
+    run_case(SATURATION);
+    while (!(syms_checked == checked + 1 && beat >= BEATS / 4)) @(negedge clk);
+    status_settle();
+    expect_saturated("before a core reset in mid-sweep");
+    views.delete();
+    add_view(syms_out, last_count, 0, NEVER);
+    core_reset_reads("core reset in mid-sweep");
+
+    // reset just after a symbol completed, whose pair can still arrive during the reset
+    checked = syms_checked;
+    run_case(SATURATION);
+    follow_symbols(1, "after a core reset in mid-sweep");
+    views.delete();
+    add_view(syms_out, last_count, 0, NEVER);
+    while (syms_checked == checked + 1) @(negedge clk);
+    done = done_q[$];
+    add_view(done.symbols, done.count, done.at, NEVER);
+    core_reset_reads("core reset after a completed symbol");
+
+    run_case(SATURATION);
+    follow_symbols(2, "after a core reset at a completed symbol");
   endtask
 
   task automatic commit_wait();
@@ -1183,7 +1464,9 @@ module kromeriz_pnc_tb;
     ahb_ops.push_back(ahb_op(0, A_START1 + 12'h03C));
     ahb_ops.push_back(ahb_op(0, A_CTRL));
     ahb_ops.push_back(ahb_op(0, A_ID));
+    for (int i = 0; i < 40; i++) ahb_ops.push_back(ahb_op(0, i % 2 == 0 ? A_SATURATED : A_SYMCOUNT));
     ahb_run();
+    fabric_reset_views("fabric reset");
     if (ahb_ops[1].rdata !== 32'h0012_3456) fail($sformatf("write in the first cycle after hresetn lost: %h", ahb_ops[1].rdata));
     for (int i = 2; i < 6; i++)
       if (ahb_ops[i].rdata !== 0) fail($sformatf("register %03h is %h after hresetn", ahb_ops[i].addr, ahb_ops[i].rdata));
@@ -1202,6 +1485,38 @@ module kromeriz_pnc_tb;
     wait_outputs("after the fabric reset");
     check_status(plan_status(plan(NOMINAL, 2)[7:0]), "symbol after the fabric reset");
     check_symbol_count("end of fabric reset");
+    expect_saturated("end of fabric reset");
+
+    saturated_fabric_reset();
+  endtask
+
+  // E-2 zero for the first 16 hclk cycles after hresetn rises, then the core's pair. The cycles count from
+  // the edge before the bench raises hresetn, where a fabric would release it, and a read counts in its data
+  // phase, so the 16th read after the release may already show the pair.
+  function automatic void fabric_reset_views(string what);
+    realtime released = ahb_ops[0].at - hclk_period;
+    views.delete();
+    add_view(0, 0, released, released);
+    add_view(syms_out, last_count, released + 16 * hclk_period, released + (16 + FOLLOW_HCLK) * hclk_period);
+    check_reads(ahb_ops, what);
+    $display("%s: pair read %0.1f hclk cycles after hresetn rose", what, (views[1].seen - released) / hclk_period);
+  endfunction
+
+  task automatic saturated_fabric_reset();
+    int checked = syms_checked;
+    run_case(SATURATION);
+    while (!(syms_checked == checked + 1 && beat >= BEATS / 4)) @(negedge clk);
+    status_settle();
+    expect_saturated("before a fabric reset in mid-sweep");
+    @(negedge hclk);
+    hresetn = 0;
+    repeat (6) @(negedge hclk);
+    ahb_release_reset = 1;
+    read_burst(60, 1);
+    fabric_reset_views("fabric reset in mid-sweep");
+    wait_outputs("after a fabric reset in mid-sweep");
+    status_settle();
+    expect_saturated("after a fabric reset in mid-sweep");
   endtask
 
   task automatic ahb_ignored(string what, bit sel, logic [1:0] trans, bit ready);
@@ -1216,7 +1531,7 @@ module kromeriz_pnc_tb;
 
   task automatic test_registers();
     logic [31:0] got, want;
-    logic [11:0] unmapped [12] = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h0C0, 12'h0FC, 12'h100, 12'h408,
+    logic [11:0] unmapped [12] = '{12'h024, 12'h01C, 12'h020, 12'h03C, 12'h0C0, 12'h0FC, 12'h100, 12'h408,
                                    12'h440, 12'h808, 12'h8C0, 12'hFFC};
     logic [6:0] st;
     need_case(NOMINAL);
@@ -1237,6 +1552,7 @@ module kromeriz_pnc_tb;
     expect_read(A_COUNT, 0, "CHUNK_COUNT reset");
     expect_read(A_STATUS, 0, "STATUS reset");
     expect_read(A_SYMCOUNT, 0, "SYMBOL_COUNT reset");
+    expect_read(A_SATURATED, 0, "SATURATED reset");
     for (int i = 0; i < 16; i++) begin
       expect_read(A_START0 + 12'(4 * i), 0, "CHUNK_START0 reset");
       expect_read(A_START1 + 12'(4 * i), 0, "CHUNK_START1 reset");
@@ -1254,6 +1570,7 @@ module kromeriz_pnc_tb;
     ahb_ops.push_back(ahb_op(1, A_STATUS, '1));
     ahb_ops.push_back(ahb_op(1, A_ID, 32'h0));
     ahb_ops.push_back(ahb_op(1, A_SYMCOUNT, '1));
+    ahb_ops.push_back(ahb_op(1, A_SATURATED, '1));
     ahb_run();
     expect_read(A_LOADING, 32'h00FF_FFFF, "LOADING ones");
     expect_read(A_COUNT, 32'h0000_1F1F, "CHUNK_COUNT ones");
@@ -1265,6 +1582,7 @@ module kromeriz_pnc_tb;
     expect_read(A_STATUS, 0, "STATUS after writing ones while clear");
     expect_read(A_ID, ID_VALUE, "ID is read-only");
     expect_read(A_SYMCOUNT, 0, "SYMBOL_COUNT is read-only");
+    expect_read(A_SATURATED, 0, "SATURATED is read-only");
 
     // distinct values show any aliasing
     ahb_ops.delete();
@@ -1517,8 +1835,68 @@ module kromeriz_pnc_tb;
   task automatic test_saturation();
     need_case(SATURATION);
     init();
-    run_case(SATURATION, 1);
+    run_case(SATURATION, 1, 0, 1);
     check_symbol_count("saturation");
+    expect_saturated("saturation");
+  endtask
+
+  // the reader keeps the bus from the last beats of a symbol until its pair must have arrived
+  function automatic bit symbol_ending();
+    if (exp_q.size() != 0 && beat >= BEATS - 200) return 1;
+    return done_q.size() != 0 && $realtime < done_q[$].at + 2 * FOLLOW_HCLK * hclk_period;
+  endfunction
+
+  // E-3 back-to-back reads of SATURATED while symbols of different counts complete
+  task automatic test_saturated_read();
+    ahb_op_t reads[$];
+    bit reading = 1;
+    int first;
+    real lag, lag_min = NEVER, lag_max = 0;
+    need_case(SATURATION);
+    need_case(STRESS);
+    init();
+    first = done_q.size();
+    fork
+      begin
+        run_case(SATURATION);
+        run_case(STRESS);
+        run_case(SATURATION);
+        wait_outputs("saturated_read");
+        repeat (2 * FOLLOW_HCLK) @(negedge hclk);
+        reading = 0;
+      end
+      while (reading) begin
+        ahb_op_t burst[$];
+        while (ahb_busy || (ahb_waiting != 0 && !symbol_ending())) @(negedge hclk);
+        for (int i = 0; i < 32; i++) burst.push_back(ahb_op(0, A_SATURATED));
+        ahb_drive(burst);
+        foreach (burst[i]) reads.push_back(burst[i]);
+      end
+    join
+
+    views.delete();
+    add_view(0, 0, 0, NEVER);
+    for (int i = first; i < done_q.size(); i++)
+      add_view(done_q[i].symbols, done_q[i].count, done_q[i].at, done_q[i].at + FOLLOW_HCLK * hclk_period);
+    check_reads(reads, "saturated_read");
+    for (int j = 1; j < views.size(); j++) begin
+      if (views[j].seen < 0) begin
+        fail($sformatf("saturated_read: SYMBOL %0d, COUNT %0d never read", views[j].pair[31:16], views[j].pair[12:0]));
+        continue;
+      end
+      lag = (views[j].seen - views[j].from) / hclk_period;
+      if (views[j].seen > views[j].by + hclk_period)
+        fail($sformatf("saturated_read: SYMBOL %0d first read %0.1f hclk cycles after its last beat, the reads left a gap",
+                       views[j].pair[31:16], lag));
+      if (lag < lag_min) lag_min = lag;
+      if (lag > lag_max) lag_max = lag;
+    end
+    $display("saturated_read: %0d reads over %0d symbols, first read of each pair %0.1f to %0.1f hclk cycles after its last beat",
+             reads.size(), views.size() - 1, lag_min, lag_max);
+    if (views.size() != 2 * nsym[SATURATION] + nsym[STRESS] + 1) fail("saturated_read: symbols missing");
+    check_status(case_status(SATURATION) | case_status(STRESS), "saturated_read");
+    check_symbol_count("saturated_read");
+    expect_saturated("saturated_read");
   endtask
 
   // DR-10 a demapper that answers dm_valid
@@ -1727,26 +2105,355 @@ module kromeriz_pnc_tb;
     clear_status();
   endtask
 
+  // error bursts on one layer
+
+  // A slot is needed again two symbol periods after it starts filling, so an FFT kept waiting that long
+  // with data to send has met a stalled ingress.
+  localparam longint STALL_CYCLES = 20024;
+
+  localparam int NO_FIRST = 0, EXTRA_FIRST = 1, CUT_SHORT = 2;
+  string burst_name[3] = '{"without a first flag", "with a second first flag at subcarrier 1200",
+                           "cut short after 2000 subcarriers"};
+
+  // m is the symbol's place in the test, which picks its data and its number
+  task automatic push_part(int layer, int m, int number, int start, int count, bit first, bit gap = 0);
+    fft_seg_t seg;
+    seg.c = NOMINAL;
+    seg.s = m % 4;
+    seg.start = start;
+    seg.count = count;
+    seg.first = first;
+    seg.number = number;
+    seg.min_loads = 0;
+    seg.min_other = 0;
+    seg.gap = gap;
+    seg.index = m;
+    fft_q[layer].push_back(seg);
+    fft_segs_pushed[layer]++;
+    if (first) fft_firsts_pushed[layer]++;
+  endtask
+
+  function automatic string fft_place(int layer);
+    if (fft_q[layer].size() == 0) return $sformatf("layer %0d done", layer);
+    return $sformatf("layer %0d at symbol %0d subcarrier %0d", layer, fft_q[layer][0].index,
+                     fft_q[layer][0].start + fft_pos[layer]);
+  endfunction
+
+  // the rest of a test that cannot finish is dropped, and the next test starts from its own resets
+  task automatic drop_stimulus();
+    dm_mode = DM_OFF;
+    for (int layer = 0; layer < 2; layer++) begin
+      fft_q[layer].delete();
+      fft_pos[layer] = 0;
+      fft_hs[layer] = 0;
+      fft_valid[layer] = 0;
+    end
+    fft_segs_done = fft_segs_pushed;
+    fft_firsts_pushed = fft_firsts;
+    est_q.delete();
+    est_pos = 0;
+    est_hs = 0;
+    est_valid = 0;
+    est_segs_done = est_segs_pushed;
+    exp_q.delete();
+    beat = 0;
+    in_sweep = 0;
+  endtask
+
+  // inputs must keep moving while the bench has data for them, then every expected symbol must leave
+  task automatic wait_flow(string what, output bit ok);
+    longint limit;
+    ok = 0;
+    input_moved_cyc = cyc;
+    while (fft_segs_done[0] < fft_segs_pushed[0] || fft_segs_done[1] < fft_segs_pushed[1] ||
+           est_segs_done < est_segs_pushed) begin
+      if (cyc - input_moved_cyc > STALL_CYCLES) begin
+        fail($sformatf("%s: nothing taken for %0d cycles with data waiting, fft_ready=%b est_ready=%b, %s, %s, %0d symbols out",
+                       what, cyc - input_moved_cyc, fft_ready, est_ready, fft_place(0), fft_place(1), syms_out));
+        drop_stimulus();
+        return;
+      end
+      @(negedge clk);
+    end
+    limit = cyc + 60000;
+    while (exp_q.size() != 0) begin
+      if (cyc > limit) begin
+        fail($sformatf("%s: %0d symbols never left after the inputs were taken (beat %0d of the next, dm_valid=%b)",
+                       what, exp_q.size(), beat, dm_valid));
+        drop_stimulus();
+        return;
+      end
+      @(negedge clk);
+    end
+    ok = 1;
+  endtask
+
+  // the bench tells a lost symbol from a later one by the first beat
+  task automatic check_first_beats();
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++)
+        if (out_word(NOMINAL, a, 0, 0) == out_word(NOMINAL, b, 0, 0)) begin
+          fail($sformatf("nominal symbols %0d and %0d have the same first output", a, b));
+          finish_run();
+        end
+  endtask
+
+  task automatic burst_end(string what, bit ok, int skipped_before, longint start);
+    $display("%s: %0d symbols out, %0d of the two that may be lost were lost, %0d clk cycles", what, syms_out,
+             syms_skipped - skipped_before, cyc - start);
+    if (!ok) return;
+    check_status(case_status(NOMINAL) | (7'b1 << FFT_FRAMING_BIT) | (7'b1 << LAYER_ALIGN_BIT), what);
+    check_symbol_count(what);
+  endtask
+
+  // symbol 2 of one layer is broken while the FFT moves both layers together; symbols 3 and 4 may be lost
+  task automatic lockstep_burst(int layer, int kind, int ready_pct);
+    string what = $sformatf("layer %0d symbol 2 %s, demapper ready %0d%%", layer, burst_name[kind], ready_pct);
+    int skipped = syms_skipped;
+    longint start = cyc;
+    bit ok;
+    init();
+    dm_mode = ready_pct < 100 ? DM_RANDOM : DM_ALWAYS;
+    dm_ready_pct = ready_pct;
+    configure(NOMINAL, 0);
+    send_load(NOMINAL, 0);
+    fft_lockstep = 1;
+    for (int m = 0; m < 11; m++) begin
+      int number;
+      number = take_number();
+      for (int l = 0; l < 2; l++) begin
+        if (l != layer || m != 2) begin
+          push_part(l, m, number, 0, SC, 1);
+        end else if (kind == NO_FIRST) begin
+          push_part(l, m, number, 0, SC, 0);
+        end else if (kind == EXTRA_FIRST) begin
+          push_part(l, m, number, 0, 1200, 1);
+          push_part(l, m, number, 1200, SC - 1200, 1);
+        end else begin
+          push_part(l, m, number, 0, 2000, 1);
+          push_part(l, m, number, 2000, SC - 2000, 0, 1);
+        end
+      end
+      if (m != 2) expect_symbol(NOMINAL, m % 4, 0, m == 3 || m == 4);
+    end
+    wait_flow(what, ok);
+    burst_end(what, ok, skipped, start);
+  endtask
+
+  task automatic test_realign_burst(int kind);
+    need_case(NOMINAL);
+    check_first_beats();
+    for (int layer = 1; layer >= 0; layer--) begin
+      lockstep_burst(layer, kind, 100);
+      lockstep_burst(layer, kind, 70);
+    end
+  endtask
+
+  // One layer loses symbols 1 to lost, without a first flag. Each layer moves on its own, with pauses,
+  // but never offers a subcarrier more than one symbol ahead of the one the other layer offers next.
+  task automatic lost_burst(int layer, int lost, int ready_pct);
+    string what = $sformatf("layer %0d loses %0d symbols, demapper ready %0d%%", layer, lost, ready_pct);
+    int skipped = syms_skipped;
+    longint start = cyc;
+    bit ok;
+    init();
+    dm_mode = ready_pct < 100 ? DM_RANDOM : DM_ALWAYS;
+    dm_ready_pct = ready_pct;
+    configure(NOMINAL, 0);
+    send_load(NOMINAL, 0);
+    fft_base = fft_total;
+    fft_skew = SC;
+    fft_gap_pct = 10;
+    for (int m = 0; m < lost + 5; m++) begin
+      int number;
+      number = take_number();
+      for (int l = 0; l < 2; l++) push_part(l, m, number, 0, SC, l != layer || m == 0 || m > lost);
+      if (m == 0 || m > lost) expect_symbol(NOMINAL, m % 4, 0, m == lost + 1 || m == lost + 2);
+    end
+    wait_flow(what, ok);
+    burst_end(what, ok, skipped, start);
+  endtask
+
+  task automatic test_lost_symbols();
+    int lost = 4;
+    void'($value$plusargs("lost=%d", lost));
+    need_case(NOMINAL);
+    check_first_beats();
+    for (int layer = 1; layer >= 0; layer--) begin
+      lost_burst(layer, lost, 100);
+      lost_burst(layer, lost, 70);
+    end
+  endtask
+
+  // fabric reset at a held commit
+
+  // hclk edges since time zero, so that trials can start where both clocks repeat their phase
+  longint hclk_edges = 0;
+  realtime trial_base = 0;
+
+  always @(posedge hclk) hclk_edges++;
+
+  function automatic int phase_edges();
+    int a = clk_period_ps;
+    int b = int'(hclk_period * 1000.0);
+    while (b != 0) begin
+      int t = a % b;
+      a = b;
+      b = t;
+    end
+    return clk_period_ps / a;
+  endfunction
+
+  function automatic realtime edge_time(int e);
+    return trial_base + e * hclk_period;
+  endfunction
+
+  task automatic wait_until(realtime t);
+    if (t < $realtime) begin
+      fail($sformatf("bench timing missed: %0.3f ns is past", t));
+      finish_run();
+    end
+    #(t - $realtime);
+  endtask
+
+  // The core reset makes the fabric send the old configuration again, and the core answers that
+  // transfer only after the reset, so the commit written during it is held until then. The trial
+  // starts at an hclk edge where both clocks repeat their phase, so the held commit starts at the same
+  // edge, counted from there, in every trial. CHUNK_COUNT can be written at a given edge (the data
+  // phase ends there), and hresetn can fall at a given time.
+  localparam int COMMIT_EDGE = 6, RELEASE_EDGE = 20;
+
+  task automatic held_commit(int cfg_old, int cfg_new, int count_edge, int drop_edge = -1, real drop_offset = 0);
+    init();
+    configure(SWITCH, cfg_old);
+    write_config(SWITCH, cfg_new);
+    @(negedge hclk);
+    while (hclk_edges % phase_edges() != 0) @(negedge hclk);
+    trial_base = $realtime - hclk_period / 2.0;
+
+    core_reset_assert();
+    wait_until(edge_time(COMMIT_EDGE - 2) + 0.5);
+    ahb_write(A_CTRL, 1);
+    wait_until(edge_time(RELEASE_EDGE));
+    core_reset_release();
+
+    if (count_edge >= 0) begin
+      wait_until(edge_time(count_edge - 2) + 0.5);
+      ahb_write(A_COUNT, 32'h0000_1011);
+    end
+    if (drop_edge >= 0) begin
+      wait_until(edge_time(drop_edge) + drop_offset);
+      hresetn = 0;
+      wait_until(edge_time(drop_edge + 6));
+
+      // the first transfer after the release is a write
+      ahb_release_reset = 1;
+      ahb_ops.delete();
+      ahb_ops.push_back(ahb_op(1, A_LOADING, 32'h0012_3456));
+      ahb_ops.push_back(ahb_op(0, A_LOADING));
+      ahb_run();
+      if (ahb_ops[1].rdata !== 32'h0012_3456)
+        fail($sformatf("write in the first cycle after hresetn rose lost: LOADING %h", ahb_ops[1].rdata));
+    end
+    repeat (100) @(negedge hclk);
+  endtask
+
+  // whether the held commit copied a CHUNK_COUNT written at that edge: a count of 17 sets CHUNK_RANGE
+  task automatic commit_copies(int count_edge, int cfg_old, int cfg_new, int load, output bit copied);
+    logic [31:0] st;
+    bit ok;
+    held_commit(cfg_old, cfg_new, count_edge);
+    dm_mode = DM_OFF;
+    push_est(SWITCH, load, 128, 127);
+    push_fft(0, SWITCH, 2, 0, SC, 1, 0, est_loads + 1);
+    push_fft(1, SWITCH, 2, 0, SC, 1, 0, est_loads + 1);
+    wait_flow($sformatf("CHUNK_COUNT written at edge %0d", count_edge), ok);
+    repeat (2600) @(negedge clk);
+    status_settle();
+    ahb_read(A_STATUS, st);
+    copied = st[CHUNK_RANGE_BIT];
+    $display("reset_commit: CHUNK_COUNT written at edge %0d is %0s", count_edge, copied ? "copied" : "not copied");
+  endtask
+
+  task automatic test_reset_commit();
+    int cfg_old, cfg_new, load, low, high, middle, start_edge;
+    bit copied;
+    need_case(SWITCH);
+    cfg_old = int'(plan(SWITCH, 0)[15:8]);
+    cfg_new = int'(plan(SWITCH, 2)[15:8]);
+    load = int'(plan(SWITCH, 2)[23:16]);
+
+    // find the edge at which the held commit starts: a write whose data phase ends before it is copied
+    low = RELEASE_EDGE + 3;
+    high = low + 48;
+    commit_copies(low, cfg_old, cfg_new, load, copied);
+    if (!copied) fail($sformatf("reset_commit: the commit was not held past edge %0d", low));
+    commit_copies(high, cfg_old, cfg_new, load, copied);
+    if (copied) fail($sformatf("reset_commit: the held commit had not started by edge %0d", high));
+    if (errors != 0) finish_run();
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      commit_copies(middle, cfg_old, cfg_new, load, copied);
+      if (copied) low = middle;
+      else high = middle;
+    end
+    start_edge = high;
+    $display("reset_commit: the held commit starts at hclk edge %0d, %0d edges after the core reset was released",
+             start_edge, start_edge - RELEASE_EDGE);
+
+    // hresetn falls 100 ps before and 100 ps after that edge; the core must end with the new configuration
+    for (int after = 0; after < 2; after++) begin
+      string what = $sformatf("hresetn falling 100 ps %0s the edge of a held commit", after ? "after" : "before");
+      bit ok;
+      held_commit(cfg_old, cfg_new, -1, start_edge, after ? 0.1 : -0.1);
+      push_est(SWITCH, load, 128, 127);
+      for (int s = 2; s < 4; s++) begin
+        push_fft(0, SWITCH, s, 0, SC, 1, s, est_loads + 1);
+        push_fft(1, SWITCH, s, 0, SC, 1, s, est_loads + 1);
+        expect_symbol(SWITCH, s);
+      end
+      wait_flow(what, ok);
+      if (ok) check_status(plan_status(plan(SWITCH, 2)[7:0] | plan(SWITCH, 3)[7:0]), what);
+      $display("reset_commit: %s, %0d symbols of the new configuration out", what, syms_out);
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":       test_workload();
+      "backpressure":   test_backpressure(NOMINAL);
+      "stress":         test_backpressure(STRESS);
+      "core_reset":     test_core_reset();
+      "fabric_reset":   test_fabric_reset();
+      "registers":      test_registers();
+      "estimates":      test_estimates();
+      "identity":       test_identity();
+      "saturation":     test_saturation();
+      "saturated_read": test_saturated_read();
+      "late_ready":     test_late_ready();
+      "slot_release":   test_slot_release();
+      "realign":        test_realign();
+      "realign_no_first":    test_realign_burst(NO_FIRST);
+      "realign_extra_first": test_realign_burst(EXTRA_FIRST);
+      "realign_cut_short":   test_realign_burst(CUT_SHORT);
+      "lost_symbols":   test_lost_symbols();
+      "reset_commit":   test_reset_commit();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // +test takes a comma-separated list, run in order from a reset each, because sign-off allows twelve runs
   initial begin
+    int start = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     $display("test %s, seed %0d, clk period %0.3f ns, %0d lanes", test_name, seed, clk_period, LANES);
-    case (test_name)
-      "workload":     test_workload();
-      "backpressure": test_backpressure(NOMINAL);
-      "stress":       test_backpressure(STRESS);
-      "core_reset":   test_core_reset();
-      "fabric_reset": test_fabric_reset();
-      "registers":    test_registers();
-      "estimates":    test_estimates();
-      "identity":     test_identity();
-      "saturation":   test_saturation();
-      "late_ready":   test_late_ready();
-      "slot_release": test_slot_release();
-      "realign":      test_realign();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     finish_run();
   end
 
