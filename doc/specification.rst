@@ -230,7 +230,7 @@ Every unit is one module in one file under ``rtl/``.
    * - ``pnc_config_cdc``, ``pnc_status_cdc``
      - both
      - request and acknowledge crossings of held registers
-   * - ``pnc_sync``, ``pnc_reset_sync``, ``pnc_clock_gate``,
+   * - ``pnc_sync``, ``pnc_reset_sync``, ``pnc_fabric_reset``, ``pnc_clock_gate``,
        ``pnc_sram_2048x39``, ``pnc_sram_256x64``
      - 
      - wrappers of synchronizers, clock gates and macros
