@@ -71,8 +71,8 @@ route: grt
 
 include $(FLOW_SOURCE)/eco.mk
 
-final: eco
-	$(FLOW_STAGE) final --after eco \
+final: close
+	$(FLOW_STAGE) final --after close \
 		--inputs $(FLOW_SCRIPTS)/final_pre.tcl \
 		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 		--run "$(FLOW_ORFS) do-finish do-gds"

@@ -22,6 +22,7 @@ SECTIONS = {
     "grt": "routing",
     "route": "routing",
     "eco": "routing",
+    "close": "routing",
     "final": "final",
 }
 LABELS = {label for label in SECTIONS.values() if label}

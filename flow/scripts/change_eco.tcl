@@ -1,6 +1,7 @@
 # The ECO stage of flow/scripts/eco.tcl, with its two hold repairs run by
 # eco_repair_hold, so that the nets the repair leaves alone keep their
-# extraction (run eco-6). The stage's script stays as release 1.1 ran it.
+# extraction (run eco-6). It runs the flow's closing pass and the passes of
+# release 1.2's change.
 source $::env(PNC_FLOW_DIR)/scripts/eco_hold.tcl
 
 # The new buffers' wires are unseen by the setup guard until the next
@@ -21,9 +22,26 @@ set ::change_closing_pass [expr {[info exists ::env(PNC_ECO_OWN)] && [string tri
 rename repair_design stage_repair_design
 proc repair_design {args} {
     if {$::change_closing_pass} {
+        clock_leaf_repair
         return [stage_repair_design -slew_margin 10 -cap_margin 10 {*}$args]
     }
     return [stage_repair_design {*}$args]
+}
+
+# A closing pass counts clock leaves over the clock slew bar and the nets
+# that the checker's markers name among its misses, so that it does not
+# pass its database on unchanged while either is left.
+source $::env(PNC_FLOW_DIR)/scripts/clock_leaf.tcl
+rename sta::max_slew_violation_count stage_max_slew_violation_count
+proc sta::max_slew_violation_count {args} {
+    set count [stage_max_slew_violation_count {*}$args]
+    if {$::change_closing_pass} {
+        incr count [llength [clock_leaf_nets]]
+        set input [open $::env(PNC_ECO_FREE)]
+        incr count [llength [lsearch -all -inline -not -exact [split [read $input] \n] {}]]
+        close $input
+    }
+    return $count
 }
 
 # A closing pass repairs setup to 10 ps, not 0, since the repaired cells'
