@@ -68,7 +68,7 @@
       "+test=saturation,realign_extra_first",
       "+test=saturated_read,lost_symbols",
       "+test=late_ready,slot_release",
-      "+test=realign",
+      "+test=realign,realign_split",
       "+test=stress +seed=2"
     ]
   },

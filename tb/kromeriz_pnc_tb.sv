@@ -2285,6 +2285,54 @@ module kromeriz_pnc_tb;
     end
   endtask
 
+  // starts in one cycle at different slots
+
+  // One symbol period of the FFT moving both layers together. A layer given a number below zero is idle
+  // for the period, and a symbol's data follows its number.
+  task automatic push_period(int number0, int number1);
+    int number [2];
+    number = '{number0, number1};
+    for (int l = 0; l < 2; l++)
+      if (number[l] < 0) push_part(l, 0, 0, 0, SC, 0, 1);
+      else push_part(l, number[l], number[l] % 16, 0, SC, 1);
+  endtask
+
+  task automatic split_end(string what, longint start);
+    bit ok;
+    wait_flow(what, ok);
+    $display("%s: %0d symbols out, %0d clk cycles", what, syms_out, cyc - start);
+    if (!ok) return;
+    check_status(case_status(NOMINAL) | (7'b1 << LAYER_ALIGN_BIT), what);
+    check_symbol_count(what);
+  endtask
+
+  // Layer 1 runs a symbol ahead of layer 0 and skips n+1. Its n+3 realigns the slot that holds layer 0's
+  // n+1 in the cycle in which layer 0 starts n+2 beside layer 1's n+2 in the other slot, which is kept.
+  task automatic split_realign();
+    string what = "layer 1 a symbol ahead realigns one slot while layer 0 joins the other";
+    int n = next_number;
+    longint start = cyc;
+    for (int i = 0; i < 6; i++) void'(take_number());
+    init();
+    configure(NOMINAL, 0);
+    send_load(NOMINAL, 0);
+    fft_lockstep = 1;
+
+    push_period(-1, n);
+    push_period(n + 1, n + 2);
+    for (int m = n + 2; m <= n + 5; m++) begin
+      push_period(m, m < n + 5 ? m + 1 : -1);
+      expect_symbol(NOMINAL, m % 4);
+    end
+    split_end(what, start);
+  endtask
+
+  task automatic test_realign_split();
+    need_case(NOMINAL);
+    check_first_beats();
+    split_realign();
+  endtask
+
   // fabric reset at a held commit
 
   // hclk edges since time zero, so that trials can start where both clocks repeat their phase
@@ -2437,6 +2485,7 @@ module kromeriz_pnc_tb;
       "realign_extra_first": test_realign_burst(EXTRA_FIRST);
       "realign_cut_short":   test_realign_burst(CUT_SHORT);
       "lost_symbols":   test_lost_symbols();
+      "realign_split":  test_realign_split();
       "reset_commit":   test_reset_commit();
       default:          fail($sformatf("unknown test %s", name));
     endcase
