@@ -2327,10 +2327,34 @@ module kromeriz_pnc_tb;
     split_end(what, start);
   endtask
 
+  // Layer 0 sends n twice while layer 1, a symbol behind, sends its n once. Layer 1's n joins the first
+  // copy in the cycle in which the second copy takes the other slot, and that pair comes out. Layer 1's
+  // n+1 would realign the second copy, so it is discarded instead, and the layers meet again at n+2.
+  task automatic split_join();
+    string what = "layer 1 joins layer 0's first copy of a repeated symbol";
+    int n = next_number;
+    longint start = cyc;
+    for (int i = 0; i < 4; i++) void'(take_number());
+    init();
+    configure(NOMINAL, 0);
+    send_load(NOMINAL, 0);
+    fft_lockstep = 1;
+
+    push_period(n, -1);
+    push_period(n, n);
+    expect_symbol(NOMINAL, n % 4);
+    for (int m = n + 1; m <= n + 3; m++) begin
+      push_period(m, m);
+      if (m != n + 1) expect_symbol(NOMINAL, m % 4);
+    end
+    split_end(what, start);
+  endtask
+
   task automatic test_realign_split();
     need_case(NOMINAL);
     check_first_beats();
     split_realign();
+    split_join();
   endtask
 
   // fabric reset at a held commit
