@@ -1,6 +1,7 @@
 ECO_IN      ?= $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 ECO_MID      = $(FLOW_RESULTS)/5_2_eco_1.odb
 ECO_SECOND   = $(FLOW_RESULTS)/5_2_eco_2.odb
+ECO_THIRD    = $(FLOW_RESULTS)/5_2_eco_3.odb
 ECO_OUT      = $(FLOW_RESULTS)/5_2_route.odb
 ECO_NETS     = $(FLOW_RESULTS)/5_2_eco_nets.txt
 ECO_SPEF     = $(FLOW_RESULTS)/5_2_eco.spef
@@ -38,7 +39,7 @@ ECO_WIRE_CHECK = mkdir -p $(FLOW_REPORTS) && \
 		$(FLOW_REPORTS)/eco_after.wires $(ECO_NETS) > $(FLOW_REPORTS)/eco_wire_check.txt && \
 		cat $(FLOW_REPORTS)/eco_wire_check.txt || { cat $(FLOW_REPORTS)/eco_wire_check.txt; false; }; }
 
-.PHONY: eco close eco-wire-check
+.PHONY: eco close close2 eco-wire-check
 
 # Two passes of repair with its routing, since the first pass's repair works
 # on estimated wires for the nets it changes (run eco-4); a pass with nothing
@@ -51,18 +52,26 @@ eco: route
 		--run "$(call ECO_PASS,$(ECO_IN),$(ECO_MID),$(ECO_NETS).1,5_2_eco_1) && \
 			$(call ECO_PASS,$(ECO_MID),$(ECO_SECOND),$(ECO_NETS).2,5_2_eco_2)"
 
-# The closing pass on the second pass's database (route-12: two corner
-# spacings beside nets of the first pass, and a clock leaf at 91.5 ps, went
-# on to sign-off after two passes). Then the check of every other net's
-# wiring against the router's, and fill as before.
+# Two closing passes, each a stage. The first works on the second pass's
+# database (route-12: two corner spacings beside nets of the first pass, and
+# a clock leaf at 91.5 ps, went on to sign-off after two passes). The second
+# routes again what the first one's own routing left beside held wiring
+# (route-12: three corner spacings around a net freed in its third round),
+# then comes the check of every other net's wiring against the router's, and
+# fill as before.
+ECO_CLOSE_INPUTS = $(addprefix $(FLOW_SCRIPTS)/,eco_util.tcl eco_extract.tcl eco.tcl eco_hold.tcl change_eco.tcl \
+	change_markers.tcl clock_leaf.tcl eco_wires.tcl eco_wire_check.tcl) $(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc
+
 close: eco
-	$(FLOW_STAGE) close --after eco \
-		--inputs $(addprefix $(FLOW_SCRIPTS)/,eco_util.tcl eco_extract.tcl eco.tcl eco_hold.tcl change_eco.tcl \
-			change_markers.tcl clock_leaf.tcl eco_wires.tcl eco_wire_check.tcl) \
-			$(FLOW_SOURCE)/constraints/kromeriz_pnc.sdc \
+	$(FLOW_STAGE) close --after eco --inputs $(ECO_CLOSE_INPUTS) \
+		--outputs $(ECO_THIRD) $(ECO_NETS).3 \
+		--run "$(call ECO_CLOSING_PASS,$(ECO_SECOND),$(ECO_THIRD),$(ECO_NETS).3,5_2_eco_3,$(ECO_NETS).1 $(ECO_NETS).2)"
+
+close2: close
+	$(FLOW_STAGE) close2 --after close --inputs $(ECO_CLOSE_INPUTS) \
 		--outputs $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc \
-		--run "$(call ECO_CLOSING_PASS,$(ECO_SECOND),$(ECO_OUT),$(ECO_NETS).3,5_2_eco_3,$(ECO_NETS).1 $(ECO_NETS).2) && \
-			cat $(ECO_NETS).1 $(ECO_NETS).2 $(ECO_NETS).3 > $(ECO_NETS) && \
+		--run "$(call ECO_CLOSING_PASS,$(ECO_THIRD),$(ECO_OUT),$(ECO_NETS).4,5_2_eco_4,$(ECO_NETS).1 $(ECO_NETS).2 $(ECO_NETS).3) && \
+			cat $(ECO_NETS).1 $(ECO_NETS).2 $(ECO_NETS).3 $(ECO_NETS).4 > $(ECO_NETS) && \
 			$(ECO_WIRE_CHECK) && \
 			$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc"
 

@@ -71,8 +71,8 @@ route: grt
 
 include $(FLOW_SOURCE)/eco.mk
 
-final: close
-	$(FLOW_STAGE) final --after close \
+final: close2
+	$(FLOW_STAGE) final --after close2 \
 		--inputs $(FLOW_SCRIPTS)/final_pre.tcl \
 		--outputs $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds \
 		--run "$(FLOW_ORFS) do-finish do-gds"

@@ -23,6 +23,7 @@ SECTIONS = {
     "route": "routing",
     "eco": "routing",
     "close": "routing",
+    "close2": "routing",
     "final": "final",
 }
 LABELS = {label for label in SECTIONS.values() if label}
