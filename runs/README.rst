@@ -289,3 +289,25 @@ with it.
      - 65,957
      - 9,293
      - route-11.rst
+   * - route-12, two ECO passes
+     - 79cbbd9 (from an empty build folder)
+     - GDS, whole sign-off run: fails on clock slew and two corner spacings
+     - +26.1 (sign-off)
+     - 0.0
+     - +2.6 (sign-off, FF, both modes)
+     - 0
+     - 0 router; 2 corner spacings in the checker; 1 deck
+     - 66,438
+     - 9,337
+     - route-12.rst
+   * - route-12, first closing pass
+     - 3dadd8a (stages to the ECO's second pass of the row above)
+     - GDS, whole sign-off run: fails on three corner spacings
+     - +26.1 (sign-off)
+     - 0.0
+     - +12.6 (sign-off, FF, both modes)
+     - 0
+     - 0 router; 3 corner spacings in the checker; 1 deck
+     - 66,473
+     - 9,340
+     - route-12.rst
