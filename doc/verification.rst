@@ -98,6 +98,11 @@ and that an output holds while it is not accepted.
      - ``hresetn`` falling 100 ps before and after the edge at which a held
        commit starts (section Fabric reset at a held commit)
      - 
+   * - ``realign_split``
+     - two starts in one cycle at different slots: layer 1 realigns one slot
+       while layer 0 joins the other, and layer 1 joins a repeated symbol of
+       layer 0 with equal numbers
+     - 
 
 The macro models in ``sim/`` give a changing value on a disabled read, so no
 run can pass by relying on a macro holding its output.
@@ -130,8 +135,8 @@ comma-separated ``+test`` list:
      - 254 us
    * - ``+test=late_ready,slot_release``
      - 188 us
-   * - ``+test=realign``
-     - 161 us
+   * - ``+test=realign,realign_split``
+     - 236 us
    * - ``+test=stress +seed=2``
      - 28 us
 
