@@ -172,3 +172,11 @@ corner spacing against it, so a net freed in the last round can end beside
 held wiring in breach. At commit d416a85 a second closing pass (stage
 ``close2``) takes the first one's database, whose copy is its input
 ``5_2_eco_3.odb``, and routes those nets again.
+
+.. figure:: route-12-small.png
+
+   The final database after the first closing pass (SHA-1 b351450bf5d8),
+   written by ``$PYTHON_EXE runs/small_picture.py FINAL.odb
+   runs/route-12-small.png``. The floorplan is release 1.1's: the eight
+   bank macros in a row along the north edge with the estimate macro
+   between them, and the logic below them and in the channel.
