@@ -8,7 +8,7 @@ record in this folder.
 
 ``signoff.csv`` is written by the sign-off run itself (``make signoff
 SIGNOFF_ARGS=--record``, that is ``signoff run --record``), and holds the
-main figures of run route-10; sign-off's record check compares later runs
+main figures of run route-12; sign-off's record check compares later runs
 with it.
 
 .. list-table::
@@ -309,5 +309,16 @@ with it.
      - 0
      - 0 router; 3 corner spacings in the checker; 1 deck
      - 66,473
+     - 9,340
+     - route-12.rst
+   * - route-12, second closing pass
+     - d416a85 (stages to the first closing pass of the row above)
+     - GDS, whole sign-off run, recorded: SIGNOFF PASS
+     - +26.1 (sign-off)
+     - 0.0
+     - +14.9 (sign-off, FF, both modes)
+     - 0
+     - 0 router; 0 routing check; 0 deck
+     - 66,484
      - 9,340
      - route-12.rst

@@ -173,9 +173,79 @@ held wiring in breach. At commit d416a85 a second closing pass (stage
 ``close2``) takes the first one's database, whose copy is its input
 ``5_2_eco_3.odb``, and routes those nets again.
 
+Second closing pass
+-------------------
+
+At commit d416a85 the second closing pass found nine nets named by markers
+beside the earlier passes' nets, added 11 cells in its 10% slew repair and
+routed 57 nets again, 8 of them freed from held wiring. Its third round
+ended with no marker that names a routed net and a held one, and no
+corner spacing among the markers that name only routed nets, so the loop
+stopped there:
+
+.. code-block:: text
+
+   change_markers: 9 nets named by markers beside nets of the earlier passes
+   eco: round 3, the router's checker found 549 markers, 27 of them naming a net routed again
+   eco: round 3, held nets to free: 0 ()
+   eco after: flow slow setup 26.1 ps hold 39.4 ps
+   eco after: flow fast setup 207.5 ps hold 14.9 ps
+   eco_wire_check: 65906 nets before, 66252 after, 1262 listed as rerouted
+   eco_wire_check: PASS
+
+The sign-off run of ``make signoff`` then failed only on the two pending
+rows for routing and DRC, which the tree held while it ran and under which
+nothing failed any more. Every own check of ``make signoff`` passed
+(``XPROP PASS``, ``SCAN PASS``, every register clocked in shift mode,
+``check_floorplan: PASS``, ``TARGETS PASS``, ``READY PATH PASS: 210
+endpoints, worst setup +51.3 ps, worst hold +56.7 ps``). With the rows
+removed, ``signoff run signoff/kromeriz_pnc.toml -j 14 --record --out
+build/signoff/kromeriz_pnc`` on the same final database (SHA-1
+bb7c761d5039, netlist f2b8403a52b0) passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 908 s
+   PASS  drc          3 of 3 items passed, 940 s
+   PASS  mutants      2 of 2 items passed, 979 s
+   SIGNOFF PASS kromeriz_pnc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - After two passes
+     - After the second closing pass
+   * - Setup at SS
+     - +26.1 ps
+     - +26.1 ps
+   * - Hold at FF, both modes
+     - +2.6 ps
+     - +14.9 ps
+   * - Clock slew at TT
+     - 91.5 ps
+     - 28.6 ps
+   * - Worst slew, every net
+     - 278.2 ps
+     - 278.0 ps
+   * - Corner spacings
+     - 2
+     - 0
+   * - Placed cells
+     - 66,438
+     - 66,484
+   * - Power at SS
+     - 85.2 mW
+     - 85.2 mW
+
+Its figures are the rows of ``runs/signoff.csv``. The release run, the views
+and their read-back, and the clock-tree targets of the specification were
+not run on this database, and no run from an empty build folder has been
+made with the closing stages.
+
 .. figure:: route-12-small.png
 
-   The final database after the first closing pass (SHA-1 b351450bf5d8),
+   The final database after the second closing pass (SHA-1 bb7c761d5039),
    written by ``$PYTHON_EXE runs/small_picture.py FINAL.odb
    runs/route-12-small.png``. The floorplan is release 1.1's: the eight
    bank macros in a row along the north edge with the estimate macro

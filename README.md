@@ -16,22 +16,21 @@ Release 1.1 is the final database of run route-11, release 1.2 the
 functional ECO on it (the `SATURATED` register at offset 0x018) of run
 change-5. Both were signed off with the shift-mode constraints of their
 commits, which held `scan_en` at 1 (see Status). Route-12 is the layout of
-this tree's RTL, which is not signed off; its column gives sign-off's
-figures after its first closing ECO pass (commit 3dadd8a), where only three
-corner spacings failed.
+this tree's RTL, signed off by `make signoff`'s sign-off run after its two
+closing ECO passes (commit d416a85); its release run has not been made.
 
 | Target | Limit | Route-12 | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|
 | Core clock, SS with OCV | 889 ps | +26.1 ps setup | +20.9 ps setup, sign-off | +22.1 ps setup, sign-off (route-10) |
 | Fabric clock, SS with OCV | 2.5 ns | met, the worst path is on `clk` | met, the worst path is on `clk` | met, the worst path is on `clk` (route-10) |
-| Hold, every corner | 0 ps | +12.6 ps at FF, +39.4 ps at SS, +23.0 ps at TT | +15.0 ps at FF, +36.1 ps at SS, +22.9 ps at TT | +6.4 ps at FF, +17.7 ps at SS, +12.2 ps at TT (route-10) |
-| Shift mode | 10 ns, 2 ns port budgets | every register clocked (`scan_en` free): setup +605.8 ps at SS, hold +12.6 ps at FF | setup +609.0 ps at SS, hold +15.0 ps at FF (`scan_en` held at 1) | setup +611 ps, hold +6.4 ps at FF (route-10); with every register clocked, setup +611.3 ps at SS and hold +6.4 ps at FF in the views' extraction, not sign-off (shift-clocks) |
-| Ready-to-enable path, SS, no exception | 0 ps | +51.4 ps worst of 210 ends | +137.6 ps worst of 197 ends, far banks +152.2 ps (`u_buf_l0_s0_even`) and +144.9 ps (`u_buf_l1_s1_odd`) | +141.5 ps worst of 171 ends (route-10) |
+| Hold, every corner | 0 ps | +14.9 ps at FF, +39.4 ps at SS, +23.0 ps at TT | +15.0 ps at FF, +36.1 ps at SS, +22.9 ps at TT | +6.4 ps at FF, +17.7 ps at SS, +12.2 ps at TT (route-10) |
+| Shift mode | 10 ns, 2 ns port budgets | every register clocked (`scan_en` free): setup +605.8 ps at SS, hold +14.9 ps at FF | setup +609.0 ps at SS, hold +15.0 ps at FF (`scan_en` held at 1) | setup +611 ps, hold +6.4 ps at FF (route-10); with every register clocked, setup +611.3 ps at SS and hold +6.4 ps at FF in the views' extraction, not sign-off (shift-clocks) |
+| Ready-to-enable path, SS, no exception | 0 ps | +51.3 ps worst of 210 ends | +137.6 ps worst of 197 ends, far banks +152.2 ps (`u_buf_l0_s0_even`) and +144.9 ps (`u_buf_l1_s1_odd`) | +141.5 ps worst of 171 ends (route-10) |
 | Sweep cycles x lanes | at most 6,336 | 6,336 x 1 | 6,336 x 1 | 6,336 x 1 (route-10) |
 | Sweep rate with ready withheld on a quarter of cycles | within 1 point of the ready share | 75.6% at 75.6%, RTL and final netlist | 75.6% at 75.6%, RTL and final netlist | 75.6% at 75.6%, RTL and final netlist (route-10) |
 | Outline | 1.3 to 1, long edge south, frozen | unchanged | unchanged | 300.834 x 231.390 um core, 302.994 x 233.550 um die (70,764.25 um2) |
 | Starting utilization | 53% | 53.7% placed | 53.7% placed | 52.89% at floorplan (route-6) |
-| Placed cells | about 50,000 | 66,473 | 66,478 (895 added, 374 removed) | 65,957, one lane, over the estimate (planned size in the specification, section Size and lanes) |
+| Placed cells | about 50,000 | 66,484 | 66,478 (895 added, 374 removed) | 65,957, one lane, over the estimate (planned size in the specification, section Size and lanes) |
 | SLVT share | at most 32% | 14.11% | 13.46% | 13.45% (route-10) |
 | Scan chains | 8, at most 1,500 flops | 9,582 flops, 1,237 at most, all shifted intact | 9,582 flops, 1,258 at most, all shifted intact | 1,232 at most, all shifted intact (route-10) |
 | Coverage | 90% lines and branches | 98.6% and 97.4% | 98.2% and 96.8% | 98.1% and 96.8% (route-10) |
@@ -39,11 +38,11 @@ corner spacings failed.
 | Static IR drop | 2% per rail | 1.01% | 1.15% | 1.15% (route-10) |
 | Power, SS, bench workload | none set | 85.2 mW, of it 54.2 mW in the macros | 85.0 mW, of it 54.2 mW in the macros | 84.9 mW, of it 54.2 mW in the macros (route-10) |
 | Signal layers | M2 to M7 | M2 to M7 only, supply alone on M8 and M9 | M2 to M7 only, supply alone on M8 and M9 | M2 to M7 only, supply alone on M8 and M9 (route-10) |
-| Clock skew | derived in the specification | 88.0 ps; tree targets not measured | 61.2 ps; tree targets not measured again | 61.2 ps; branch skew 37.4 ps at FF and `u_est` 2.0 ps early at SS miss the specification's tree targets (route-10, route-11) |
+| Clock skew | derived in the specification | 88.7 ps; tree targets not measured | 61.2 ps; tree targets not measured again | 61.2 ps; branch skew 37.4 ps at FF and `u_est` 2.0 ps early at SS miss the specification's tree targets (route-10, route-11) |
 | Port registers | within 5% of the period of the mean (44.45 ps) | 12.4 ps at SS in func mode | 18.3 ps | 13.7 ps (route-10) |
 | Clock slew at TT | 60 ps | 28.6 ps, 0 of 9,591 pins over | 36.0 ps, 0 of 9,589 pins over | 32.2 ps, 0 of 9,537 pins over (route-10) |
-| Slew, every net | 320 ps | 278.2 ps, 0 pins over | 289.2 ps, 0 pins over | 295.3 ps, 0 pins over (route-10) |
-| DRC, LVS | no error beyond a stock block's | 0 router violations; 3 corner spacings in the router's checker, 1 of them in the deck's sample (a miss); LVS pins and nets match | the same | 0 router violations; deck clean on its sample of windows; LVS pins and nets match (route-10) |
+| Slew, every net | 320 ps | 278.0 ps, 0 pins over | 289.2 ps, 0 pins over | 295.3 ps, 0 pins over (route-10) |
+| DRC, LVS | no error beyond a stock block's | 0 router violations; deck clean on its sample of windows; LVS pins and nets match | the same | 0 router violations; deck clean on its sample of windows; LVS pins and nets match (route-10) |
 | RTL against netlist | proved equal | no register differs; 24 of 9,929 next states rest on random cycles | no register differs; 24 of 29,732 points rest on random cycles | no register differs; 23 of 29,600 points rest on random cycles (route-10) |
 | ECO goals | at most 1,500 cells added, 3,000 nets rerouted | - | 895 cells, 2,896 nets | - |
 
@@ -52,7 +51,7 @@ release 1.1 column's route-10's), and each run names its commit. Route-11
 rebuilt route-10's final database byte for byte from an empty build folder,
 so route-10's figures stand for both. Route-12's are sign-off's, with the
 ready path, scan chains and SLVT share from `make signoff`'s own checks.
-Route-12's miss stands in `signoff/pending`.
+Misses of a sign-off check would stand in `signoff/pending`, which is empty.
 
 ## Status
 
@@ -95,18 +94,20 @@ neither `make` nor CI reads them. The changes since, each with its test:
   `conflict` stuck at 1).
 
 This RTL was laid out from an empty build folder as run route-12
-(`runs/route-12.rst`) and is not signed off. Its sign-off passes every check
-but routing and DRC, which fail on three corner spacings that the ECO
-stage's own routing left beside wiring it held (in `signoff/pending`).
-Setup is +26.1 ps at SS, hold +12.6 ps at FF in both modes, shift mode
+(`runs/route-12.rst`). After two ECO passes sign-off failed on one clock
+leaf and two corner spacings, and after a first closing pass on three
+corner spacings. With the second closing pass sign-off gave `SIGNOFF PASS`
+(28 checks, nothing pending), and every own check of `make signoff` passed.
+Setup is +26.1 ps at SS, hold +14.9 ps at FF in both modes, shift mode
 clocks every register and meets setup and hold with `scan_en` free, the
 crossings check passes with `hresetn` declared synchronous, and the clock
-slew is 28.6 ps at TT. The flow on the way gained closing ECO passes (stages
-`close` and `close2`): they route again the nets of checker markers beside
-the earlier passes' nets, repair slew past the bar by 10%, and buffer a
-clock leaf whose sinks exceed 60 ps at SS. The second closing pass, meant
-for the three corner spacings, had not finished at this commit. The views
-and the release run have not been made for this RTL.
+slew is 28.6 ps at TT. The closing passes (stages `close` and `close2`)
+route again the nets of checker markers beside the earlier passes' nets,
+repair slew past the bar by 10%, and buffer a clock leaf whose sinks exceed
+60 ps at SS. Each ran on the database of the stage before it; no run from
+an empty build folder has been made with them. The release run
+(`signoff run --release`), the views and their read-back have not been made
+for this RTL.
 
 CI passes on this RTL: bench, coverage, mutants, both lane settings, the
 flow through placement, its checks and the early sign-off.
@@ -116,9 +117,8 @@ Open (each in full in the records in `runs/`):
 - The ECO stage's router does not judge corner spacing against the wiring
   it holds, and the stage checks each round with the router's checker
   instead. In release 1.1 19 checker markers at tile edges stay and
-  sign-off passes (runs eco-5, route-10). In route-12 sign-off counts three
-  corner spacings around `net5388`, which the first closing pass freed from
-  held wiring in its third round and routed in its fourth.
+  sign-off passes (runs eco-5, route-10). In route-12 the closing passes
+  work round it by routing the named nets again, which took two passes.
 - Two of the specification's clock-tree targets are missed: skew within a
   clock-gate branch and the earliest macro clock (route-11). They have not
   been measured on route-12.
