@@ -250,3 +250,18 @@ made with the closing stages.
    runs/route-12-small.png``. The floorplan is release 1.1's: the eight
    bank macros in a row along the north edge with the estimate macro
    between them, and the logic below them and in the channel.
+
+Release run
+-----------
+
+At commit a08c266, which adds the passing run's rows to
+``runs/signoff.csv``, with the checkout clean::
+
+    signoff run signoff/kromeriz_pnc.toml -j 14 --release --out build/signoff/release
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 850 s
+   PASS  drc          3 of 3 items passed, 902 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS kromeriz_pnc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

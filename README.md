@@ -17,7 +17,7 @@ functional ECO on it (the `SATURATED` register at offset 0x018) of run
 change-5. Both were signed off with the shift-mode constraints of their
 commits, which held `scan_en` at 1 (see Status). Route-12 is the layout of
 this tree's RTL, signed off by `make signoff`'s sign-off run after its two
-closing ECO passes (commit d416a85); its release run has not been made.
+closing ECO passes (commit d416a85), and by the release run at a08c266.
 
 | Target | Limit | Route-12 | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|
@@ -105,9 +105,10 @@ slew is 28.6 ps at TT. The closing passes (stages `close` and `close2`)
 route again the nets of checker markers beside the earlier passes' nets,
 repair slew past the bar by 10%, and buffer a clock leaf whose sinks exceed
 60 ps at SS. Each ran on the database of the stage before it; no run from
-an empty build folder has been made with them. The release run
-(`signoff run --release`), the views and their read-back have not been made
-for this RTL.
+an empty build folder has been made with them. The release run `signoff run
+signoff/kromeriz_pnc.toml --release` passed at commit a08c266 (29 checks,
+record included). The views and their read-back have not been made for
+this database.
 
 CI passes on this RTL: bench, coverage, mutants, both lane settings, the
 flow through placement, its checks and the early sign-off.
