@@ -16,8 +16,9 @@ Release 1.1 is the final database of run route-11, release 1.2 the
 functional ECO on it (the `SATURATED` register at offset 0x018) of run
 change-5. Both were signed off with the shift-mode constraints of their
 commits, which held `scan_en` at 1 (see Status). Route-12 is the layout of
-this tree's RTL, signed off by `make signoff`'s sign-off run after its two
-closing ECO passes (commit d416a85), and by the release run at a08c266.
+this tree's RTL. Its final database passed a sign-off run and the release
+run, but it was built in steps at three commits, so it is not signed off
+as the requirements define it (see Status).
 
 | Target | Limit | Route-12 | Release 1.2 | Release 1.1 |
 |---|---|---|---|---|
@@ -109,6 +110,18 @@ an empty build folder has been made with them. The release run `signoff run
 signoff/kromeriz_pnc.toml --release` passed at commit a08c266 (29 checks,
 record included). The views and their read-back have not been made for
 this database.
+
+The block is therefore not signed off on this RTL. The requirements sign a
+block off when one `make signoff` from a clean checkout, ECOs included,
+gives `SIGNOFF PASS` and its own checks pass. Route-12's database was built
+by `make signoff` at 79cbbd9 up to the ECO stage, and by the closing stages
+added at 3dadd8a and d416a85, each run on the database of the stage before
+it; the passing verdict came from a separate sign-off run. Run route-13,
+`make signoff` at cc3d59a from a clean checkout with an empty build folder,
+rebuilt route-12's synthesized, placed, clock-tree, global-route and
+detailed-route databases byte for byte (SHA-1 50012ae25a0f, c93af620ac91,
+c292e2dbd689, 084b3808ec2a, 93923bd95f7a) and had reached the closing
+passes when this was written; its result is not yet recorded.
 
 CI passes on this RTL: bench, coverage, mutants, both lane settings, the
 flow through placement, its checks and the early sign-off.
