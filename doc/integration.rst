@@ -7,17 +7,12 @@ carrier. This note gives what the top needs beyond the interface manual: the
 placement of the copies, the supplies, the clocks and resets, the test ports,
 the views and the items still open.
 
-Release 1.1 is the final database of run route-11 (the flow of commit
-2f8dfd5 on the RTL of commit 2be60d5), equal byte for byte to route-10's.
-It is route-6's database, release 1.0, with the ECO stage's hold repair:
-246 cells added, 858 nets routed again, every other net's wiring
-unchanged. The clock table and the hold figures below are route-10's
-(``make views`` and its sign-off run); the figures marked route-6 were
-measured on release 1.0 and not again. Of the figures route-10 measured
-again, hold changed by a few picoseconds and the clock arrivals by up to
-2.7 ps; everything else the top uses (pins, grid, supplies, scan chains)
-is the same. Figures come from ``make views`` and ``make views-check``
-unless another source is named.
+The delivered database is the final database of run route-13, built by
+``make signoff`` at commit cc3d59a from a clean checkout with an empty
+build folder and signed off by that run and by the release run. The figures
+below are route-13's: from ``make views`` and ``make views-check`` unless
+another source is named, and otherwise from its sign-off run or from
+``make signoff``'s own checks.
 
 Instances
 ---------
@@ -88,10 +83,10 @@ a ``VSS`` strap. The top joins every strap from its own grid.
 
 The modem's static IR drop budget is 2% of the supply per rail, counted from
 the supply to the cells. The drops of the two levels add. The block's own
-drop, fed at its M9 pins, is 1.15% (7.22 mV at SS) on ``VSS`` and 0.85%
-(5.35 mV) on ``VDD``, at 84.9 mW with the bench workload, of which 54.2 mW is
-drawn by the macros (route-6 sign-off). The top's grid must therefore keep
-the drop at the block's M9 pins within the remaining 0.85%, about 5.4 mV,
+drop, fed at its M9 pins, is 1.01% (6.38 mV at SS) on ``VSS`` and 0.93%
+(5.86 mV) on ``VDD``, at 85.2 mW with the bench workload, of which 54.2 mW is
+drawn by the macros (route-13 sign-off). The top's grid must therefore keep
+the drop at the block's M9 pins within the remaining 0.99%, about 6.2 mV,
 with both copies drawing their power.
 
 Clocks
@@ -104,7 +99,7 @@ from the mean clock arrival at the block's registers. To balance, the top
 delivers the clock to the block's pin earlier than to the neighbours'
 registers by the block's insertion delay.
 
-.. list-table:: Clock insertion delay from the block's pin, func mode (route-10; route-6 in brackets)
+.. list-table:: Clock insertion delay from the block's pin, func mode (route-13)
    :header-rows: 1
 
    * - Clock
@@ -115,43 +110,42 @@ registers by the block's insertion delay.
      - Skew (ps)
    * - ``clk``
      - SS
-     - 8,622
-     - 346.0 (343.5)
-     - 320.2 to 381.4 (317.5 to 378.7)
-     - 61.2 (61.2)
+     - 8,661
+     - 362.6
+     - 316.5 to 405.2
+     - 88.7
    * - ``clk``
      - FF
-     - 8,622
-     - 225.2 (223.3)
-     - 211.5 to 250.6 (209.5 to 248.6)
-     - 39.1 (39.1)
+     - 8,661
+     - 233.3
+     - 203.8 to 259.3
+     - 55.5
    * - ``hclk``
      - SS
-     - 915
-     - 180.8 (180.8)
-     - 167.8 to 196.4 (167.6 to 196.4)
-     - 28.6 (28.8)
+     - 930
+     - 179.6
+     - 165.2 to 197.6
+     - 32.4
    * - ``hclk``
      - FF
-     - 915
-     - 110.7 (110.7)
-     - 99.9 to 121.9 (99.8 to 121.9)
-     - 22.0 (22.1)
+     - 930
+     - 111.8
+     - 99.6 to 128.5
+     - 28.9
 
-Skew is the spread between the earliest and the latest register. The means
-equal the clock arrivals of the route-10 sign-off run, which gives 268.4 ps
-for ``clk`` and 135.1 ps for ``hclk`` at TT, a corner for which no views are
-written. The port registers of ``clk`` lie within 13.7 ps of the mean at SS,
-against the 44.45 ps that sign-off allows.
+Skew is the spread between the earliest and the latest register. The port
+registers of ``clk`` lie within 12.4 ps of the mean at SS, against the
+44.45 ps that sign-off allows (route-13 sign-off). No views are written
+for TT.
 
 The hand-off constraints take the late and early arrival of the register
-nearest the mean, which with the derates of the specification are 368.8 and
-318.2 ps for ``clk`` at SS, 239.1 and 207.5 ps at FF, 194.0 and 167.5 ps for
-``hclk`` at SS and 118.6 and 102.8 ps at FF.
+nearest the mean, which with the derates of the specification are 388.9 and
+336.3 ps for ``clk`` at SS, 249.4 and 217.2 ps at FF, 193.3 and 165.9 ps for
+``hclk`` at SS and 119.9 and 103.6 ps at FF.
 
 The shift constraints leave ``scan_en`` free, so every clock gate passes the
 clock in shift mode as well, and both clocks have the same insertion delays
-in the two modes, over the same 8,622 and 915 registers.
+in the two modes, over the same 8,661 and 930 registers.
 
 Resets
 ------
@@ -212,7 +206,7 @@ every chain and opens every clock gate through its test enable. Both clocks
 run at 10 ns in shift mode, and every port, the scan ports included, has a
 budget of 2 ns.
 
-.. list-table:: Scan chains (route-6, ``make scan-shift``)
+.. list-table:: Scan chains (route-13, ``make scan-shift``)
    :header-rows: 1
 
    * - Chain
@@ -221,23 +215,24 @@ budget of 2 ns.
      - Data at ``scan_out``
    * - 0 to 5
      - ``clk``
-     - 1,232 each
-     - as shifted in
+     - 1,237 each
+     - inverted
    * - 6
      - ``clk``
-     - 1,226
-     - as shifted in
+     - 1,235
+     - inverted
    * - 7
      - ``hclk``
-     - 912
-     - as shifted in
+     - 925
+     - inverted
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 9,530 scan flops are
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The 9,582 scan flops are
 every flop but the synchronizers. ASAP7 scan flops have only an inverted
 output, so a chain inverts when it holds an odd number of inversions. Every
-chain of route-6 holds an even number, so none inverts. The polarity changes
-with the chain lengths, and the test program must take it from the run that
-the views come from.
+chain of route-13 holds an odd number, so each inverts: the test program
+compares ``scan_out`` with the complement of what was shifted in. The
+polarity changes with the chain lengths, and the test program must take it
+from the run that the views come from.
 
 Views
 -----
@@ -286,10 +281,11 @@ top needs the netlist with its parasitics and the shift constraints.
 
 ``write_timing_model`` times the block without its derates, and it writes
 one clock-to-output arc from the latest arrival, which hold at an output
-reads as well. Its models of release 1.1 gave the ports more slack than the
-block's own timing on its database, at SS by up to 53.0 ps of setup and
-401.6 ps of hold on the AHB-Lite outputs, 45.2 ps of setup on the AHB-Lite
-inputs and 327.7 ps at ``rst_n`` (run views-fit). Each model is therefore
+reads as well. Its unfitted models gave the ports more slack than the block's own
+timing on its database (run views-fit): on route-13 the fit moved the setup
+arcs of 229 ports and the hold arcs of 228, at SS by up to 337.0 ps at
+``rst_n`` for setup and 601.1 ps at ``hrdata[6]`` for hold, and at FF by up
+to 221.7 ps and 313.4 ps (``hrdata[7]``). Each model is therefore
 fitted at a small top with the func constraints. The arcs of every port move
 by what the port's worst slack through the unfitted model exceeds the
 database's, plus 0.05 ps, and a clocked output gets a second, earlier arc
@@ -307,7 +303,8 @@ model again:
    set_timing_derate -cell_delay -late 1.0 [get_lib_cells kromeriz_pnc_ss/kromeriz_pnc]
 
 Timed so, no port has more setup or hold slack through a model than on the
-database, and none has more than 0.1 ps less. The fit holds for the budgets,
+database, and none has more than 0.06 ps less (route-13, ``make
+views-check``). The fit holds for the budgets,
 loads and driving cells of the hand-off constraints. A top that drives or
 loads the ports otherwise, or that needs every path rather than the worst of
 each port, should time the ports with the netlist and the parasitics, which
@@ -326,30 +323,27 @@ are of this kind, so each is followed by a bound on the same paths to the
 outputs of each clock, less that clock's insertion delay. In shift mode
 ``rst_n`` reaches the core outputs through the reset bypass, and without
 these bounds its paths would have more slack than on the block's database by
-the late insertion delay of ``clk`` (363.0 ps at SS).
+the late insertion delay of ``clk`` (388.9 ps at SS).
 
 Open items
 ----------
 
-The block is signed off (release 1.1, route-11: ``SIGNOFF PASS`` and the
-release run; release 1.0, route-6, likewise).
-Setup and hold are met in both modes at SS, TT and FF. These items are
-open:
+The block is signed off on route-13 (``SIGNOFF PASS`` of ``make signoff``
+and of the release run). Setup and hold are met in both modes at SS, TT
+and FF: hold at FF by 14.9 ps, inside the block, and the port paths
+keep at least 16.1 ps of hold at FF (``make views-check``). These
+items are open:
 
-* In release 1.0 (route-6) hold at FF is met by 2.7 ps, at
-  ``u_buf_l1_s1_odd.u_macro/wd_in[11]``, a path inside the block that the
-  top does not change; port paths keep more, 5.2 ps on the FFT inputs at
-  the least (run views-readback). The flow's ECO stage now repairs hold
-  towards 10 ps and takes it to 6.4 ps (route-10 sign-off, at
-  ``u_buf_l0_s0_odd.u_macro/wd_in[3]``): its repair counts that end and
-  ``u_ingress0.sample_valid`` as repaired without buffering them (run
-  eco-5); its port paths keep at least 6.7 ps of hold at FF in both modes,
-  on the FFT inputs (runs route-10, views, and shift-clocks, where the shift
-  budgets first count from every register). That database is release 1.1.
+* Two of the specification's clock-tree targets are missed (section Clock
+  skew of the specification, ``make clock-groups`` on route-13): the skew of
+  all ``clk`` registers is 91.7 ps at SS and 57.8 ps at FF, and the skew
+  within a clock-gate branch is over 10 ps at FF on 13 of 14 branches.
+  Sign-off's clock checks pass, and the port registers lie within 13.2 ps
+  of the register mean.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
-  ``test_mode`` low only, and ``scan_out`` is not compared. 23 of 29,600
-  compare points rest on 64 random runs of 20,000 cycles rather than on a
-  proof (route-6 sign-off).
+  ``test_mode`` low only, and ``scan_out`` is not compared. 24 of 29,762
+  compare points rest on 20,000 random cycles rather than on a proof
+  (route-13 sign-off).
 * Sign-off's DRC deck ran on 149 of the die's 744 windows, and the kit has
   no LVS deck: LVS traced the GDS's metal and vias to the cells' pins and
   extracted no device. The macros are black boxes with no layout.

@@ -8,8 +8,8 @@ record in this folder.
 
 ``signoff.csv`` is written by the sign-off run itself (``make signoff
 SIGNOFF_ARGS=--record``, that is ``signoff run --record``), and holds the
-main figures of run route-12; sign-off's record check compares later runs
-with it.
+main figures of run route-12, which route-13 wrote again unchanged;
+sign-off's record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,14 @@ with it.
      - 66,484
      - 9,340
      - route-12.rst
+   * - route-13
+     - cc3d59a (one make signoff from a clean checkout and an empty build folder)
+     - GDS, own checks, whole sign-off run, recorded: SIGNOFF PASS; route-12's final database again; views and read-back
+     - +26.1 (sign-off)
+     - 0.0
+     - +14.9 (sign-off, FF, both modes)
+     - 0
+     - 0 router; 0 routing check; 0 deck
+     - 66,484
+     - 9,340
+     - route-13.rst
