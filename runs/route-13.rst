@@ -128,9 +128,17 @@ passed (``LOCK PASS``, 0 of 1 locked files missing or changed).
 Release run
 -----------
 
-The release run ``signoff run signoff/kromeriz_pnc.toml --release`` was
-not run on route-13's own copy of the database, for lack of time. It passed at commit a08c266 (29 checks, record included, run
-route-12) on a database with the same SHA-1, bb7c761d5039.
+In the same clone, still clean at cc3d59a, after ``make signoff``::
+
+    signoff run signoff/kromeriz_pnc.toml -j 14 --release --out build/signoff/release
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1592 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS kromeriz_pnc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It took 27 min (the DRC deck, 1,592 s, was the longest).
 
 Views
 -----

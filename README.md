@@ -65,9 +65,9 @@ in the working copy). Every own check of
 `make signoff` passed: four-state reset, both lane settings, the scan shift
 of all 8 chains, every register clocked in shift mode, the floorplan, the
 SLVT share and signal layers, and the ready path. The release run `signoff
-run signoff/kromeriz_pnc.toml --release` was not run again on route-13's
-copy of the database; it passed at commit a08c266 (29 checks, record
-included) on a database of the same SHA-1 (run route-12).
+run signoff/kromeriz_pnc.toml --release` then passed on that database in
+the same clean checkout (28 checks passed, nothing pending, lock not
+applicable there as above).
 `make views` wrote the hand-off views of that database and `make
 views-check` read every one back, with no port showing more slack through a timing model
 than on the database at SS or FF (`runs/route-13.rst`).
@@ -128,8 +128,6 @@ Open (each in full in the records in `runs/`):
   at SS and 57.8 ps at FF, over 80 and 50 ps, and the skew within a
   clock-gate branch is over 10 ps at FF on 13 of 14 branches, up to
   53.4 ps. Sign-off's own clock checks pass.
-- The release run was not repeated on route-13's copy of the database;
-  the one at a08c266 judged a database of the same SHA-1.
 - Sign-off's DRC deck samples 149 of 744 windows, the kit has no LVS deck,
   and the SRAM macros are black boxes with typical timing views only.
 - Some next states of the RTL against the netlist rest on random cycles,
