@@ -336,10 +336,11 @@ items are open:
 
 * Two of the specification's clock-tree targets are missed (section Clock
   skew of the specification, ``make clock-groups`` on route-13): the skew of
-  all ``clk`` registers is 91.7 ps at SS and 57.8 ps at FF, and the skew
-  within a clock-gate branch is over 10 ps at FF on 13 of 14 branches.
-  Sign-off's clock checks pass, and the port registers lie within 13.2 ps
-  of the register mean.
+  all ``clk`` registers is 91.7 ps at SS and 57.8 ps at FF, against 80 and
+  50 ps, and the skew within a clock-gate branch is over 10 ps at FF on 13
+  of 14 branches, up to 53.4 ps. The register leaves, port registers,
+  macros and ``hclk`` registers meet their targets. Sign-off's clock checks
+  pass, and the port registers lie within 13.2 ps of the register mean.
 * Equivalence of the RTL and the netlist is proved with ``scan_en`` and
   ``test_mode`` low only, and ``scan_out`` is not compared. 24 of 29,762
   compare points rest on 20,000 random cycles rather than on a proof

@@ -604,40 +604,51 @@ slot is needed again.
 The requirements ask for about 50,000 placed cells and nine SRAM macros. The
 cell count was an estimate made before synthesis, and the block does not
 reach it at either lane setting. At one lane the first synthesis already
-gave 64,653 cells, and the tree and the hold repair add cells after
-placement. The planned size at one lane is therefore the size that route-11
-placed and routed, which is release 1.1, and no bound on placed cells is set.
+gave 64,653 cells, and route-13's synthesis of the delivered RTL gives
+62,463 in the same count. The tree and the hold repair add cells after
+placement. The planned size at one lane is therefore the size that the flow
+places and routes, and no bound on placed cells is set. The delivered
+database, route-13, has these counts:
 
 .. list-table::
    :header-rows: 1
 
    * - Point in the flow
      - Placed cells
-     - Run
-   * - placement, before the clock tree
-     - 62,010
-     - route-11 (place-3: 61,528)
-   * - after routing and the ECO stage
-     - 65,957
-     - route-10 and route-11
+     - Of them hold buffers
+   * - placement, before the clock tree (``3_place.odb``)
+     - 61,972
+     - 0
+   * - clock tree (``4_cts.odb``)
+     - 65,841
+     - 1,747
+   * - global route (``5_1_grt.odb``)
+     - 66,138
+     - 2,022
+   * - final, after the ECO stage and both closing passes (``6_final.odb``)
+     - 66,484
+     - 2,367
 
-Placed cells exclude the macros, taps and fillers, and route-11's count
-before the tree is taken from its placed database. From placement to the
-final database the tree stage adds 3,545 cells (1,446 of them hold buffers),
-global routing 156 and the ECO stage 246 hold buffers. Place-3 placed the
-same RTL with the earlier placement density of 0.47.
+Placed cells exclude the macros, taps and fillers. They were counted on
+route-13's stage databases, and the final count is sign-off's placed-cell
+figure. From placement to the final database the tree stage adds 3,869
+cells, global routing 297, the ECO stage's two passes 300 hold buffers and
+the two closing passes 45 hold buffers and one clock-leaf buffer. Detailed
+routing adds none.
 
 Sign-off's size check bounds the synthesized netlist instead. It holds the
 cells other than buffers and ties to 1.5 times the 100,000 cells planned in
-sign-off's locked limits, and route-11's sign-off counted 58,792.
+sign-off's locked limits, and route-13's sign-off counted 58,862.
 
 Floorplan
 ---------
 
 The outline is a rectangle at 1.3 to 1 with the long edge south, sized for
 53% starting utilization as sign-off counts it: standard cells after scan
-replacement, taps and macros, over the core area. The floorplan script sizes
-the core from the synthesized netlist with the scan flops' extra area.
+replacement, taps and macros, over the core area. The floorplan script
+estimates that area from the synthesized netlist with the scan flops' extra
+area and prints the core that 53% would need, and then lays out the outline
+frozen at the RTL freeze. For route-13's netlist it counts:
 
 .. list-table::
    :header-rows: 1
@@ -648,16 +659,19 @@ the core from the synthesized netlist with the scan flops' extra area.
      - 27,096
    * - estimate macro, 16.72 x 42.0 um
      - 702
-   * - standard cells after scan replacement, and taps
-     - 8,936
+   * - standard cells after scan replacement
+     - 8,782
+   * - taps, estimated from the rows
+     - 351
    * - total
-     - 36,734
-   * - core at 52.89%
-     - 69,454
+     - 36,931
+   * - core, 300.834 x 231.390 um
+     - 69,610
 
-The core is 300.834 x 231.390 um and the die 302.994 x 233.550 um, with the
-starting utilization at 52.88% (run place-3; the floorplan has not changed
-since).
+The die is 302.994 x 233.550 um. The estimate fills 53.05% of the frozen
+core, against 300.996 x 231.390 um for 53%, and with the 8,908 taps as
+inserted the floorplan stands at 52.93%, as the floorplan check reports
+(route-13).
 
 The eight buffer macros stand in one row on the north edge as four pairs,
 one pair per layer and slot, layer 0 west and layer 1 east. The macros of a
@@ -707,8 +721,9 @@ The frozen outline:
      - 231.390
      - 69,610
 
-The starting utilization, counted as sign-off counts it, is 52.88% at the
-floorplan against the 53% aimed for (run place-3).
+At the freeze the starting utilization, counted as sign-off counts it, was
+52.88% at the floorplan against the 53% aimed for (run place-3). The
+delivered database's is given under Floorplan.
 
 ``LANES`` stays 1. Placement confirmed the choice made at synthesis. One
 lane gave 61,528 placed cells and 8,908 taps (run place-3), and two lanes
@@ -842,6 +857,8 @@ at every register clock pin to 60 ps at TT.
      - Route-6, FF
      - Route-11, SS
      - Route-11, FF
+     - Route-13, SS
+     - Route-13, FF
    * - flops of one clock-gate branch, skew
      - at most 10 ps at FF
      - 1.4 to 34.2 ps
@@ -850,6 +867,8 @@ at every register clock pin to 60 ps at TT.
      - 6.5 to 37.3 ps (missed on 10 of 14 branches)
      - 8.9 to 57.9 ps
      - 6.6 to 37.4 ps (missed on 10 of 14 branches)
+     - 10.1 to 68.4 ps
+     - 9.5 to 53.4 ps (missed on 13 of 14 branches)
    * - ``clk`` register leaves, skew
      - at most 80 ps at SS, 50 ps at FF
      - 114.4 ps
@@ -858,6 +877,8 @@ at every register clock pin to 60 ps at TT.
      - 16.8 ps
      - 28.0 ps
      - 16.8 ps
+     - 29.0 ps
+     - 20.4 ps
    * - all ``clk`` registers, skew
      - at most 80 ps at SS, 50 ps at FF
      - 114.4 ps
@@ -866,6 +887,8 @@ at every register clock pin to 60 ps at TT.
      - 40.4 ps
      - 64.0 ps
      - 40.4 ps
+     - 91.7 ps (missed)
+     - 57.8 ps (missed)
    * - port registers, from the register mean
      - within 44.45 ps (sign-off's bar) at every corner
      - -50.1 ps
@@ -874,6 +897,8 @@ at every register clock pin to 60 ps at TT.
      - -8.2 ps
      - -14.2 ps
      - -8.4 ps
+     - -13.2 ps
+     - +10.9 ps
    * - macros, from the register mean
      - -40 to 0 ps at every corner
      - +25.1 to +94.0 ps
@@ -882,6 +907,8 @@ at every register clock pin to 60 ps at TT.
      - -24.6 to -5.6 ps
      - -42.0 to -18.5 ps (``u_est.u_macro`` missed by 2.0 ps)
      - -24.8 to -5.8 ps
+     - -38.3 to -14.9 ps
+     - -22.3 to -2.9 ps
    * - all ``hclk`` registers, skew
      - at most 80 ps at SS, 50 ps at FF
      - 14.8 ps
@@ -890,6 +917,8 @@ at every register clock pin to 60 ps at TT.
      - 22.4 ps
      - 28.9 ps
      - 22.3 ps
+     - 33.7 ps
+     - 30.2 ps
 
 The bound of 10 ps within a branch stays below the 13 ps that the flow's
 margin leaves to a loaded link, so links along a branch need no buffer for
@@ -905,27 +934,30 @@ most of the period unused, and their read data gains what their clock pin
 gives up. The same rules hold along the plain tree for flops on neighbouring
 leaves, which the chains link within a 10 um band.
 
-The route-3, route-6 and route-11 figures come from ``make clock-groups`` on
-the final database of each run, with the parasitics that sign-off extracted
-for each corner and without the derates. Route-11's database is route-6's
-with the ECO stage's hold repair, which routed one leaf clock net again. Each figure is the late arrival of the rising edge at
-the clock pin, and a group's skew is its latest arrival less its earliest.
-They run 2 to 6% above the figures of sign-off's clocks check, which gives a
-``clk`` mean of 341.3 ps at SS against 349.2 ps here on route-3,
-343.5 ps against 351.1 ps on route-6, and 346.0 ps against 353.5 ps on
-route-11.
+The figures come from ``make clock-groups`` on the final database of each
+run, with the parasitics that sign-off extracted for each corner and without
+the derates. Route-11's database is route-6's with the ECO stage's hold
+repair, which routed one leaf clock net again. Route-13's database is built
+from later RTL, so its placement and tree are its own.
+Each figure is the late arrival of the rising edge at the clock pin, and a
+group's skew is its latest arrival less its earliest. They run 2 to 6% above
+the figures of sign-off's clocks check, which gives a ``clk`` mean of
+341.3 ps at SS against 349.2 ps here on route-3, 343.5 ps against 351.1 ps
+on route-6, 346.0 ps against 353.5 ps on route-11, and 362.6 ps against
+370.2 ps on route-13.
 
-Route-11 misses two of these targets, and both stay open. The skew within a
-clock-gate branch reaches 37.4 ps at FF and is over 10 ps on 10 of 14
-branches, and ``u_est.u_macro`` is clocked 2.0 ps earlier at SS than the
-macro target allows. The early macro costs nothing, for the reason above.
-The branch spread is paid for in hold buffers on the scan links, the paths
-that end at SI pins. Release 1.1's final database (route-11) holds 1,819 hold
-buffers, and 490 of them reach an SI pin, 441 of those SI pins only. They
-take 35.7 um2, 0.4% of the standard-cell area, and sit in front of 438 of the
-9,530 scan flops.
+Route-13, the delivered database, misses two of these targets: the skew of
+all ``clk`` registers, 91.7 ps at SS and 57.8 ps at FF, and the skew within
+a clock-gate branch, up to 53.4 ps at FF and over 10 ps on 13 of 14
+branches. Its register leaves, port registers, macros and ``hclk``
+registers meet their targets, and sign-off's timing and clock checks pass
+on it. The branch spread is paid for in hold buffers on the scan links, the
+paths that end at SI pins. Route-13's final database holds 2,367 hold
+buffers, and 494 of them reach an SI pin, 449 of those SI pins only. They
+take 36.0 um2, 0.4% of the standard-cell area, and sit in front of 427 of
+the 9,582 scan flops.
 
-.. list-table:: Hold buffers in route-11's databases
+.. list-table:: Hold buffers in route-13's databases
    :header-rows: 1
 
    * - Database
@@ -933,24 +965,24 @@ take 35.7 um2, 0.4% of the standard-cell area, and sit in front of 438 of the
      - On scan links
      - Scan flops behind one
    * - tree stage (``4_cts.odb``)
-     - 1,446
-     - 344
-     - 316
+     - 1,747
+     - 333
+     - 296
    * - global route (``5_1_grt.odb``)
-     - 1,573
-     - 384
-     - 346
-   * - final, release 1.1 (``6_final.odb``)
-     - 1,819
-     - 490
-     - 438
+     - 2,022
+     - 376
+     - 325
+   * - final (``6_final.odb``)
+     - 2,367
+     - 494
+     - 427
 
 Not every one of these buffers is owed to the branch spread. Links between
 branches, and lightly loaded links along a branch with only 1 ps of room
 after the margin, can take a buffer with every branch on target, so the
 count bounds the cost from above. A buffer counts when the resizer named it
 ``hold<n>``, and its sinks are followed through any further buffers to the
-pins they feed. The figures were given by this command on route-11's build
+pins they feed. The figures were given by this command on route-13's build
 folder, one database at a time::
 
    PNC_ODB=build/flow/results/asap7/kromeriz_pnc/base/6_final.odb \

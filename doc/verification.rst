@@ -522,13 +522,14 @@ endpoint it cut or moved and by the exception itself.
 Coverage and mutants
 --------------------
 
-All twelve runs together reach 98.1% of the RTL's lines (1,473 of 1,501) and
-96.8% of its branches (541 of 559), against 90% each. Of the mutants that
-sign-off draws with its default seed on the RTL of release 1.1, 29 of 30 are
-caught over all modules and 17 of 20 in control logic, against bars of 26
-and 14. Four survive, and each was worked through by hand. None changes an
-output that the interface defines, and the sign-off proof timed out on all
-four, so they stay listed.
+All twelve runs together reach 98.6% of the RTL's lines (1,522 of 1,543) and
+97.4% of its branches (565 of 580), against 90% each (route-13 sign-off). On
+the RTL of release 1.1 they reached 98.1% (1,473 of 1,501) and 96.8% (541 of
+559). Of the mutants that sign-off draws with its default seed on the RTL of
+release 1.1, 29 of 30 were caught over all modules and 17 of 20 in control
+logic, against bars of 26 and 14. Four survived, and each was worked through
+by hand. None changes an output that the interface defines, and the
+sign-off proof timed out on all four, so they are listed.
 
 .. list-table::
    :header-rows: 1
@@ -553,15 +554,15 @@ four, so they stay listed.
      - the flipped bit also feeds its hold path, so it flips on every held
        cycle, and the register is read exactly two cycles after it is loaded
 
-On the current RTL the default draw catches 30 of 30 and 17 of 20, and the
-survivors are the three of ``pnc_solver.sv`` above. One mutant of the slot
-control survived at first. It inverts bit 3 of the mask with which a
-realignment by layer 1 clears layer 0's symbol in its slot, so that layer 1's
-completed symbol in slot 1 is cleared as well. When layer 0 is writing the
-partner of that symbol, the pair never becomes full and is lost. The run
-``realign_split`` now catches it. Its first scenario has layer 1 a symbol
-ahead of layer 0 with one symbol skipped, and it expects the pair in slot 1
-to come out.
+On the current RTL the default draw catches 30 of 30 and 17 of 20 (route-13
+sign-off), and the survivors are the three of ``pnc_solver.sv`` above. One
+mutant of the slot control survived at first. It inverts bit 3 of the mask
+with which a realignment by layer 1 clears layer 0's symbol in its slot, so
+that layer 1's completed symbol in slot 1 is cleared as well. When layer 0
+is writing the partner of that symbol, the pair never becomes full and is
+lost. The run ``realign_split`` now catches it. Its first scenario has layer
+1 a symbol ahead of layer 0 with one symbol skipped, and it expects the pair
+in slot 1 to come out.
 
 The second scenario of ``realign_split`` has layer 0 send a symbol twice
 while layer 1, a symbol behind, sends it once. The two starts fall in one
@@ -571,11 +572,12 @@ NEWER`` stuck at 1 in ``conflict``, which discards layer 1's symbol at every
 such start. The default draw does not pick that mutant, so it was checked on
 a copy of the RTL with the fault written in.
 
-A draw with ``--seed 2`` catches 30 of 30 and 17 of 20. Three of its
-mutants first survived and were answered by new checks (a stray subcarrier
-on one layer alone, every chunk out of range, a newer symbol at the other
-layer's held last subcarrier). Three survive, and none changes a defined
-output:
+On the RTL of release 1.1, a draw with ``--seed 2`` caught 30 of 30 and 17
+of 20. It has not been run on the current RTL. Three of its mutants first
+survived and were answered by new checks (a stray subcarrier on one layer
+alone, every chunk out of range, a newer symbol at the other layer's held
+last subcarrier). Three survived the draw, and on that RTL none changes a
+defined output:
 
 .. list-table::
    :header-rows: 1

@@ -219,6 +219,38 @@ at FF on 13 of 14 branches). The leaves, the port registers, the macros
 (now within -40 to 0 ps, ``u_est.u_macro`` at -38.3 ps) and ``hclk`` meet
 theirs. Sign-off's clock checks pass.
 
+Cell and hold-buffer counts
+---------------------------
+
+Read afterwards from route-13's stage databases in the clone's build
+folder, for the specification (sections Size and lanes, Clock skew). Placed
+cells are every instance but the macros, the ``TAPCELL`` taps and the
+fillers, and a hold buffer is a ``BUF`` instance named ``hold<n>``; these
+two counts were taken by a short OpenROAD loop over the instances that is
+not kept in the repository. The final count equals sign-off's placed-cell
+figure. The scan-link columns are from ``flow/scripts/scan_hold_buffers.tcl``
+(specification, section Clock skew).
+
+.. code-block:: text
+
+   database                 placed cells  hold buffers  on scan links  SI only  scan flops behind one
+   3_place.odb                    61,972             0
+   4_cts.odb                      65,841         1,747            333      311                    296
+   5_1_grt.odb                    66,138         2,022            376      346                    325
+   5_2_route_pre_eco.odb          66,138         2,022
+   5_2_eco_2.odb (eco)            66,438         2,322
+   5_2_eco_3.odb (close)          66,473         2,356
+   5_2_route.odb (close2)         66,484         2,367
+   6_final.odb                    66,484         2,367            494      449                    427
+
+The closing pass ``close`` also added one clock-leaf buffer,
+``clkleaf_010244`` (``BUFx12f_ASAP7_75t_SL``). The scan-link buffers of the
+final database take 36.01 um2, against 9,340.4 um2 of standard cells, and
+the database has 9,582 scan flops. The ORFS synthesis report
+(``synth_stat.txt``) counts 62,463 cells, and the floorplan sizing of the
+log gives cells 8,781.8 um2, macros 27,798.1 um2 and taps 351.0 um2, 53.05%
+of the frozen core.
+
 Not run
 -------
 
