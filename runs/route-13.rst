@@ -251,9 +251,11 @@ the database has 9,582 scan flops. The ORFS synthesis report
 log gives cells 8,781.8 um2, macros 27,798.1 um2 and taps 351.0 um2, 53.05%
 of the frozen core.
 
-Not run
--------
+CI rehearsal
+------------
 
-- The CI rehearsal was not repeated after the documents changed; the
-  commits after cc3d59a change documents, run records and the picture only.
+``HOME=$(mktemp -d) bash .ci/run`` on a clean clone of aa857d7, whose
+changes after cc3d59a are documents, run records and the picture only:
+12 passed, 0 failed, 2,061 s. Its placed database has route-13's SHA-1
+(c93af620ac91).
 
