@@ -66,7 +66,7 @@
       "+test=estimates",
       "+test=identity,realign_cut_short",
       "+test=saturation,realign_extra_first",
-      "+test=saturated_read,lost_symbols",
+      "+test=saturated_read,lost_symbols,flush_half",
       "+test=late_ready,slot_release",
       "+test=realign,realign_split",
       "+test=stress +seed=2"

@@ -103,6 +103,12 @@ and that an output holds while it is not accepted.
        while layer 0 joins the other, and layer 1 joins a repeated symbol of
        layer 0 with equal numbers
      - 
+   * - ``flush_half``
+     - a lost-symbol burst on layer 1 and then on layer 0, with no reset
+       between them, whose dropped slots are bound to the second estimate
+       half and then to the first; after each burst two loads, which are
+       taken only when both halves are free, and a symbol
+     - 
 
 The macro models in ``sim/`` give a changing value on a disabled read, so no
 run can pass by relying on a macro holding its output.
@@ -131,8 +137,8 @@ comma-separated ``+test`` list:
      - 346 us
    * - ``+test=saturation,realign_extra_first``
      - 302 us
-   * - ``+test=saturated_read,lost_symbols``
-     - 254 us
+   * - ``+test=saturated_read,lost_symbols,flush_half``
+     - 366 us
    * - ``+test=late_ready,slot_release``
      - 188 us
    * - ``+test=realign,realign_split``
@@ -141,9 +147,13 @@ comma-separated ``+test`` list:
      - 28 us
 
 The bench simulates about 70 us a second in sign-off's build, so the longest
-run takes about 5 s against sign-off's 20 s, and all twelve about 29 s. The
-runs with the new tests were timed on the trial repair of section Results on
-this RTL. On the RTL of this commit they stop earlier.
+run takes about 5 s against sign-off's 20 s, and all twelve, 2,192 us
+together, about 31 s. The bench check with ``flush_half`` added (``make
+bench``, twelve runs side by side) passed twice on a host that was slower
+than usual, and noted that the runs took 41 s and 50 s in all, over the 40 s
+beyond which it warns that gatesim and mutants run slowly. The twelve runs
+without ``flush_half`` took 70 s together on that host at that time. The
+simulated times in the table are those of the runs on this commit's RTL.
 
 Sweep rate under backpressure
 -----------------------------
@@ -267,6 +277,21 @@ discarded, and ``SYMBOL_COUNT`` must equal the symbols that came out. A
 scenario that stalls is reported and dropped, and the next one starts from
 its own resets, so every scenario shows in one run.
 
+A slot that holds only the other layer's symbol when a layer starts a newer
+one in its own slot is dropped, and if it has bound an estimate half and not
+yet started its Gram pass, the slot control returns its reference to that
+half at once (``release_request`` with ``release_half``). Each burst of
+``lost_symbols`` makes one such drop, but it starts from its own resets with
+one load, so the dropped slot is always bound to the first half, and no
+later load needs a half back. ``flush_half`` sends the same burst with the
+error on layer 1 and then on layer 0, and with no reset between them. Before
+the first burst it loads twice, so the slots bind the second half, and
+before the second it loads once more, so they bind the first. After each
+burst it sends two loads, which the estimate port takes only when neither
+half is still referenced, and then one symbol, which must come out.
+``STATUS`` and ``SYMBOL_COUNT`` are checked as in the bursts above, after
+each burst and after each symbol.
+
 Fabric reset at a held commit
 -----------------------------
 
@@ -313,8 +338,9 @@ Two lanes
 Sign-off's bench runs the design's default of one lane, and the bench cannot
 override the parameter. ``tests/lanes/run.sh`` (``make lanes``) elaborates the
 RTL with ``LANES`` = 2 through yosys's ``read_slang`` into a netlist, builds
-the bench against it with its own ``LANES`` at 2, and runs ``workload`` and
-the five tests above, each alone. It fails when a test fails, when yosys or
+the bench against it with its own ``LANES`` at 2, and runs ``workload``,
+the four tests of error bursts, ``realign_split``, ``flush_half`` and
+``reset_commit``, each alone. It fails when a test fails, when yosys or
 Verilator is missing, or when the netlist does not have two lanes.
 ``LANES_RTL`` names another RTL folder. The bench's tests form one very long
 function that the C++ compiler takes many minutes to optimize, so the script
@@ -389,8 +415,9 @@ Other checks of the project
      - no control output is unknown after reset in Icarus
    * - two lanes
      - ``make lanes``
-     - ``workload`` and the tests of error bursts and the held commit pass
-       at ``LANES`` = 2 (section Two lanes)
+     - ``workload``, the tests of error bursts, ``realign_split``,
+       ``flush_half`` and the held commit pass at ``LANES`` = 2 (section Two
+       lanes)
    * - scan shift
      - ``make scan-shift``
      - every chain traced and shifted intact at 100 MHz
@@ -571,6 +598,35 @@ first copy, so that pair must come out. This catches ``decision[0] ==
 NEWER`` stuck at 1 in ``conflict``, which discards layer 1's symbol at every
 such start. The default draw does not pick that mutant, so it was checked on
 a copy of the RTL with the fault written in.
+
+A fault in the slot control passed every run until ``flush_half`` was
+added: the statement ``flush_half_n[~slot] = half_c[~slot]`` removed, so
+that a slot dropped before its Gram pass returns the half recorded at an
+earlier drop, or the register's start value, instead of the half it is bound
+to. One half then stays referenced for good, and the estimate port stops
+taking loads once it needs that half. In ``lost_symbols`` the dropped slot is
+always bound to the first half, which is also what the register holds from
+a start of zeros, and no load follows the drop. The default draw does not
+pick this mutant either, so it was checked on a copy of the RTL with the
+statement removed, in sign-off's Verilator build of the bench:
+
+* With the RTL's assertions compiled out, so that only the ports show it,
+  ``flush_half`` fails at the first load after the first burst (``load 0 of
+  nominal: estimate words not taken (est_ready=0)``), and
+  ``saturated_read,lost_symbols`` still passes.
+* With the assertions in, the estimate loader's ``a_release_bound`` fails
+  at the first drop, which returns the unreferenced first half.
+* Started from all ones (``+verilator+rand+reset+1``), with the assertions
+  compiled out, the first burst returns the right half by chance, and the
+  run fails at the first load after the second burst.
+
+The same all-ones start on the unchanged RTL stops at time zero on the
+estimate loader's assertion ``a_bind_limit``. Its guard reads the core reset
+before the reset synchroniser has acted, and the reference counts it checks
+start at three. Sign-off's bench runs the RTL from a start of zeros, and its
+gate-level runs from random and all-ones starts passed in route-13, so no
+sign-off check has met this. The assertion is left as it is, and the
+weakness stays listed here.
 
 On the RTL of release 1.1, a draw with ``--seed 2`` caught 30 of 30 and 17
 of 20. It has not been run on the current RTL. Three of its mutants first

@@ -2251,6 +2251,18 @@ module kromeriz_pnc_tb;
 
   // One layer loses symbols 1 to lost, without a first flag. Each layer moves on its own, with pauses,
   // but never offers a subcarrier more than one symbol ahead of the one the other layer offers next.
+  task automatic push_lost(int layer, int lost);
+    fft_base = fft_total;
+    fft_skew = SC;
+    fft_gap_pct = 10;
+    for (int m = 0; m < lost + 5; m++) begin
+      int number;
+      number = take_number();
+      for (int l = 0; l < 2; l++) push_part(l, m, number, 0, SC, l != layer || m == 0 || m > lost);
+      if (m == 0 || m > lost) expect_symbol(NOMINAL, m % 4, 0, m == lost + 1 || m == lost + 2);
+    end
+  endtask
+
   task automatic lost_burst(int layer, int lost, int ready_pct);
     string what = $sformatf("layer %0d loses %0d symbols, demapper ready %0d%%", layer, lost, ready_pct);
     int skipped = syms_skipped;
@@ -2261,15 +2273,7 @@ module kromeriz_pnc_tb;
     dm_ready_pct = ready_pct;
     configure(NOMINAL, 0);
     send_load(NOMINAL, 0);
-    fft_base = fft_total;
-    fft_skew = SC;
-    fft_gap_pct = 10;
-    for (int m = 0; m < lost + 5; m++) begin
-      int number;
-      number = take_number();
-      for (int l = 0; l < 2; l++) push_part(l, m, number, 0, SC, l != layer || m == 0 || m > lost);
-      if (m == 0 || m > lost) expect_symbol(NOMINAL, m % 4, 0, m == lost + 1 || m == lost + 2);
-    end
+    push_lost(layer, lost);
     wait_flow(what, ok);
     burst_end(what, ok, skipped, start);
   endtask
@@ -2283,6 +2287,49 @@ module kromeriz_pnc_tb;
       lost_burst(layer, lost, 100);
       lost_burst(layer, lost, 70);
     end
+  endtask
+
+  // A lost-symbol burst drops a slot that holds only the other layer's symbol, after the slot has bound an
+  // estimate half and before its Gram pass, so the slot's reference to that half is released at once.
+  // The first burst's slots are bound to the second half and the second burst's to the first, and no
+  // reset comes between them. After each burst two loads must be taken, which needs both halves free,
+  // and a symbol after them must come out.
+  localparam int FLUSH_LOST = 4;
+
+  task automatic flush_round(int layer, int half);
+    string what = $sformatf("layer %0d loses %0d symbols with the slots bound to estimate half %0d", layer,
+                            FLUSH_LOST, half);
+    int skipped = syms_skipped;
+    longint start = cyc;
+    bit ok;
+    int n;
+    send_load(NOMINAL, 0);
+    push_lost(layer, FLUSH_LOST);
+    wait_flow(what, ok);
+    burst_end(what, ok, skipped, start);
+    if (!ok) finish_run();
+    clear_status();
+    fft_skew = 0;
+    fft_gap_pct = 0;
+    for (int i = 0; i < 2; i++) send_load(NOMINAL, 0);
+    n = take_number();
+    send_symbol(NOMINAL, n % 4, n);
+    expect_symbol(NOMINAL, n % 4);
+    wait_outputs($sformatf("%s, then two loads", what));
+    check_status(case_status(NOMINAL), $sformatf("%s, then two loads", what));
+    check_symbol_count($sformatf("%s, then two loads", what));
+    clear_status();
+  endtask
+
+  task automatic test_flush_half();
+    need_case(NOMINAL);
+    check_first_beats();
+    init();
+    configure(NOMINAL, 0);
+    // this load takes the first half, so the first round's load takes the second
+    send_load(NOMINAL, 0);
+    flush_round(1, 1);
+    flush_round(0, 0);
   endtask
 
   // starts in one cycle at different slots
@@ -2510,6 +2557,7 @@ module kromeriz_pnc_tb;
       "realign_cut_short":   test_realign_burst(CUT_SHORT);
       "lost_symbols":   test_lost_symbols();
       "realign_split":  test_realign_split();
+      "flush_half":     test_flush_half();
       "reset_commit":   test_reset_commit();
       default:          fail($sformatf("unknown test %s", name));
     endcase

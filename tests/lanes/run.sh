@@ -8,7 +8,7 @@ work=${LANES_WORK:-$root/build/lanes}
 mkdir -p "$work"
 
 tests=("$@")
-[ ${#tests[@]} -gt 0 ] || tests=(workload realign_no_first realign_extra_first realign_cut_short lost_symbols realign_split reset_commit)
+[ ${#tests[@]} -gt 0 ] || tests=(workload realign_no_first realign_extra_first realign_cut_short lost_symbols realign_split reset_commit flush_half)
 
 for tool in yosys verilator; do
   command -v "$tool" >/dev/null || { echo "FAIL: $tool not found"; exit 2; }
