@@ -147,13 +147,13 @@ comma-separated ``+test`` list:
      - 28 us
 
 The bench simulates about 70 us a second in sign-off's build, so the longest
-run takes about 5 s against sign-off's 20 s, and all twelve, 2,192 us
-together, about 31 s. The bench check with ``flush_half`` added (``make
-bench``, twelve runs side by side) passed twice on a host that was slower
-than usual, and noted that the runs took 41 s and 50 s in all, over the 40 s
-beyond which it warns that gatesim and mutants run slowly. The twelve runs
-without ``flush_half`` took 70 s together on that host at that time. The
-simulated times in the table are those of the runs on this commit's RTL.
+run takes about 5 s against sign-off's 20 s. The twelve runs simulate 2,192
+us together. In the CI rehearsal of commit 0fd596e, which added
+``flush_half``, they took 38.7 s in all, under the 40 s beyond which
+sign-off notes that gatesim and mutants run slowly. Two runs of ``make
+bench`` on the same commit, at a time when the host ran slower, took 41 s
+and 50 s and drew that note. The simulated times in the table are those of
+the runs on this commit's RTL.
 
 Sweep rate under backpressure
 -----------------------------
@@ -550,7 +550,8 @@ Coverage and mutants
 --------------------
 
 All twelve runs together reach 98.6% of the RTL's lines (1,522 of 1,543) and
-97.4% of its branches (565 of 580), against 90% each (route-13 sign-off). On
+97.4% of its branches (565 of 580), against 90% each (route-13 sign-off, and
+the CI rehearsal of commit 0fd596e, which added ``flush_half``). On
 the RTL of release 1.1 they reached 98.1% (1,473 of 1,501) and 96.8% (541 of
 559). Of the mutants that sign-off draws with its default seed on the RTL of
 release 1.1, 29 of 30 were caught over all modules and 17 of 20 in control
@@ -582,7 +583,7 @@ sign-off proof timed out on all four, so they are listed.
        cycle, and the register is read exactly two cycles after it is loaded
 
 On the current RTL the default draw catches 30 of 30 and 17 of 20 (route-13
-sign-off), and the survivors are the three of ``pnc_solver.sv`` above. One
+sign-off, and the CI rehearsal of commit 0fd596e), and the survivors are the three of ``pnc_solver.sv`` above. One
 mutant of the slot control survived at first. It inverts bit 3 of the mask
 with which a realignment by layer 1 clears layer 0's symbol in its slot, so
 that layer 1's completed symbol in slot 1 is cleared as well. When layer 0
