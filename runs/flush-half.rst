@@ -72,3 +72,15 @@ Sign-off's figures from that run: ``rtl_simulation_s`` 38.7,
 ``lines_percent`` 98.6, ``branches_percent`` 97.4, ``mutants_percent``
 100.0 and ``control_mutants_percent`` 85.0, with the three survivors of
 ``pnc_solver.sv`` named in the verification manual.
+
+Gate-level runs on the synthesized netlist
+------------------------------------------
+
+In the same clone, ``signoff run signoff/kromeriz_pnc.toml -j 12 --only
+gatesim --out build/signoff/gatesim``, with the synthesized netlist that
+CI's flow step built: all twelve runs, ``saturated_read,lost_symbols,flush_half``
+among them, pass on that netlist from seed1, seed2, seed3 and ones. The
+check itself ends in ERROR, because the clone holds no final database
+(``files.odb: there is no file ...6_final.odb``), so the runs on the final
+netlist did not run. No layout was built with this bench; route-13's sign-off
+ran the bench of cc3d59a.
