@@ -114,6 +114,13 @@ Release 1.2's database is rebuilt with `make eco-signoff` and its views with
 1.1's. `eco/`, `flow/change.mk` and the ECO's sign-off files are kept for
 that commit only; neither `make` nor CI reads them.
 
+After cc3d59a the bench gained `flush_half`, which drops a slot bound to
+each estimate half in turn and then needs both halves for two loads; it
+catches a dropped slot that returns the wrong half (`runs/flush-half.rst`).
+The RTL is unchanged. CI passes with it, and its gate-level runs pass on the
+synthesized netlist; they have not run on route-13's final netlist, which
+only a new `make signoff` rebuilds.
+
 CI runs the bench, coverage, mutants, both lane settings, the four-state
 reset check, the flow through placement with its checks and the early
 sign-off.
@@ -136,8 +143,9 @@ Open (each in full in the records in `runs/`):
   50,000; the block has 66,484.
 - No top has routed to the pins or checked the abutment.
 - The bench has twelve runs, sign-off's limit, so several tests share a run
-  (`late_ready` with `slot_release`, and each new realignment and reset test
-  with an older test).
+  (`late_ready` with `slot_release`, and each new realignment, reset and
+  slot test with an older test).
+- The bench with `flush_half` has not run on the final netlist.
 
 ## Tools
 
