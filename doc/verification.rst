@@ -150,9 +150,11 @@ The bench simulates about 70 us a second in sign-off's build, so the longest
 run takes about 5 s against sign-off's 20 s. The twelve runs simulate 2,192
 us together. In the CI rehearsal of commit 0fd596e, which added
 ``flush_half``, they took 38.7 s in all, under the 40 s beyond which
-sign-off notes that gatesim and mutants run slowly. Two runs of ``make
-bench`` on the same commit, at a time when the host ran slower, took 41 s
-and 50 s and drew that note. The simulated times in the table are those of
+sign-off notes that gatesim and mutants run slowly, and in the rehearsal of
+commit 12f3295, whose changes after it are documents only, 41 s, with that
+note. Two runs of ``make bench`` on 0fd596e, at a time when the host ran
+slower, took 41 s and 50 s and drew the note too. The bench sits at that
+bound, and a further test needs a shorter one elsewhere. The simulated times in the table are those of
 the runs on this commit's RTL.
 
 Sweep rate under backpressure

@@ -84,3 +84,17 @@ check itself ends in ERROR, because the clone holds no final database
 (``files.odb: there is no file ...6_final.odb``), so the runs on the final
 netlist did not run. No layout was built with this bench; route-13's sign-off
 ran the bench of cc3d59a.
+
+CI rehearsal of 12f3295
+-----------------------
+
+``HOME=$(mktemp -d) bash .ci/run`` on a clean clone of 12f3295, whose
+changes after 0fd596e are documents and run records only: 12 passed, 0
+failed, 929 s. The bench check passed and noted that the runs took 41 s in
+all, over the 40 s beyond which sign-off says gatesim and mutants run
+slowly:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 155 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
